@@ -24,13 +24,13 @@ endef
 # ============================================================================
 
 EQCHECK         := eqcheck
-EQCHECK_TOOL_TAG = $(shell $(EQCHECK) --version)
-EQCHECK_PREPARE := $(TOOLS_DIR)/eqcheck_prepare.sh
+EQUIV_TOOL_TAG   = $(shell $(EQCHECK) --version)
+EQUIV_PREPARE   := $(TOOLS_DIR)/eqcheck_prepare.sh
 EQCHECK_WALL_S  := 3600
 
 # Arguments: working folder (no symbolic link in its path), netlist, stages
-define run_eqcheck
-	$(EQCHECK_PREPARE) $(1) $(2) $(3) $(NUM_THREADS) $(EQCHECK_WALL_S) $(SAD_COLUMNS) $(RTL_FILES)
+define run_equivalence
+	$(EQUIV_PREPARE) $(1) $(2) $(3) $(NUM_THREADS) $(EQCHECK_WALL_S) $(SAD_COLUMNS) $(RTL_FILES)
 	cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  tail -5 eqcheck.out; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
@@ -41,7 +41,7 @@ endef
 # ============================================================================
 
 LAYPNR          := laypnr
-LAYPNR_TOOL_TAG  = $(shell $(LAYPNR) --version)
+LAYOUT_TOOL_TAG  = $(shell $(LAYPNR) --version)
 
 # Arguments: script, log file
 define run_layout
@@ -53,7 +53,7 @@ endef
 # ============================================================================
 
 POPPY           := poppy
-POPPY_TOOL_TAG   = $(shell $(POPPY) --version)
+SIM_TOOL_TAG     = $(shell $(POPPY) --version)
 
 # Arguments: top, files, plusargs, log file
 define run_simulation
