@@ -13,12 +13,12 @@ RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth eqcheck floorplan place cts route finish views bench ci clean FORCE
-.PHONY: ci-model ci-function ci-synth ci-eqcheck ci-floorplan ci-place ci-layout-check ci-eqcheck-place ci-early eqcheck-place
+.PHONY: all synth equivalence floorplan place cts route finish views bench ci clean FORCE
+.PHONY: ci-model ci-function ci-synth ci-equivalence ci-floorplan ci-place ci-layout-check ci-equivalence-place ci-early equivalence-place
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-all: synth eqcheck bench floorplan place
+all: synth equivalence bench floorplan place
 
 
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -52,31 +52,31 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # Equivalence of the netlist with the RTL
 # ============================================================================
 
-EQCHECK_DIR    := $(BUILD_DIR)/eqcheck
-EQCHECK_INPUTS := $(SYNTH_NETLIST) $(RTL_FILES) $(EQCHECK_PREPARE) tools/tools.mk
+EQUIV_DIR    := $(BUILD_DIR)/equivalence
+EQUIV_INPUTS := $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_PREPARE) tools/tools.mk
 
-eqcheck: $(EQCHECK_DIR)/passed
+equivalence: $(EQUIV_DIR)/passed
 
-$(EQCHECK_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call update_stamp,$(EQCHECK_INPUTS),SAD_COLUMNS=$(SAD_COLUMNS) $(EQCHECK_TOOL_TAG))
+$(EQUIV_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	$(call update_stamp,$(EQUIV_INPUTS),SAD_COLUMNS=$(SAD_COLUMNS) $(EQUIV_TOOL_TAG))
 
-$(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 	rm -f $@
-	$(call run_eqcheck,$(EQCHECK_DIR),$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
+	$(call run_equivalence,$(EQUIV_DIR),$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
 	touch $@
 
 # The placed netlist, with scan and port buffers, against the RTL
 PLACED_NETLIST := $(BUILD_DIR)/pnr/2_place.v
-EQCHECK_PLACED_DIR := $(BUILD_DIR)/eqcheck_place
+EQUIV_PLACED_DIR := $(BUILD_DIR)/equivalence_place
 
-eqcheck-place: $(EQCHECK_PLACED_DIR)/passed
+equivalence-place: $(EQUIV_PLACED_DIR)/passed
 
-$(EQCHECK_PLACED_DIR)/inputs.sha256: $(BUILD_DIR)/pnr/2_place.odb FORCE
-	$(call update_stamp,$(PLACED_NETLIST) $(RTL_FILES) $(EQCHECK_PREPARE) tools/tools.mk,SAD_COLUMNS=$(SAD_COLUMNS) $(EQCHECK_TOOL_TAG))
+$(EQUIV_PLACED_DIR)/inputs.sha256: $(BUILD_DIR)/pnr/2_place.odb FORCE
+	$(call update_stamp,$(PLACED_NETLIST) $(RTL_FILES) $(EQUIV_PREPARE) tools/tools.mk,SAD_COLUMNS=$(SAD_COLUMNS) $(EQUIV_TOOL_TAG))
 
-$(EQCHECK_PLACED_DIR)/passed: $(EQCHECK_PLACED_DIR)/inputs.sha256
+$(EQUIV_PLACED_DIR)/passed: $(EQUIV_PLACED_DIR)/inputs.sha256
 	rm -f $@
-	$(call run_eqcheck,$(EQCHECK_PLACED_DIR),$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
+	$(call run_equivalence,$(EQUIV_PLACED_DIR),$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
 	touch $@
 
 # ============================================================================
@@ -93,7 +93,7 @@ BENCH_INPUTS := $(DESIGN) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) tools/tools.
 bench: $(BENCH_DIR)/passed
 
 $(BENCH_DIR)/inputs.sha256: FORCE
-	$(call update_stamp,$(BENCH_INPUTS),$(POPPY_TOOL_TAG))
+	$(call update_stamp,$(BENCH_INPUTS),$(SIM_TOOL_TAG))
 
 $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 	rm -f $@
@@ -133,14 +133,14 @@ floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_place.odb
 
 $(LAYOUT_DIR)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
-	$(call update_stamp,$(SYNTH_NETLIST) $(SDC) $(wildcard flow/*.tcl) $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYPNR_TOOL_TAG))
+	$(call update_stamp,$(SYNTH_NETLIST) $(SDC) $(wildcard flow/*.tcl) $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/floorplan.sha256
 	rm -f $@
 	$(LAYOUT_ENV) $(call run_layout,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log)
 
 $(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/1_floorplan.odb FORCE
-	$(call update_stamp,$(LAYOUT_DIR)/1_floorplan.odb $(SDC) flow/place.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYPNR_TOOL_TAG))
+	$(call update_stamp,$(LAYOUT_DIR)/1_floorplan.odb $(SDC) flow/place.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
 
 $(LAYOUT_DIR)/2_place.odb: $(LAYOUT_DIR)/place.sha256
 	rm -f $@
@@ -159,14 +159,14 @@ route: $(LAYOUT_DIR)/5_fill.odb
 recover: $(LAYOUT_DIR)/6_final.odb
 
 $(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/2_place.odb FORCE
-	$(call update_stamp,$(LAYOUT_DIR)/2_place.odb $(SDC) flow/cts.tcl flow/scenes.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYPNR_TOOL_TAG))
+	$(call update_stamp,$(LAYOUT_DIR)/2_place.odb $(SDC) flow/cts.tcl flow/scenes.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
 
 $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/cts.sha256
 	rm -f $@
 	$(LAYOUT_ENV) $(call run_layout,flow/cts.tcl,$(LAYOUT_DIR)/3_cts.log)
 
 $(LAYOUT_DIR)/route.sha256: $(LAYOUT_DIR)/3_cts.odb FORCE
-	$(call update_stamp,$(LAYOUT_DIR)/3_cts.odb $(SDC) flow/route.tcl flow/scenes.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYPNR_TOOL_TAG))
+	$(call update_stamp,$(LAYOUT_DIR)/3_cts.odb $(SDC) flow/route.tcl flow/scenes.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
 
 $(LAYOUT_DIR)/5_fill.odb: $(LAYOUT_DIR)/route.sha256
 	rm -f $@ $(ROUTE_OUTPUTS)
@@ -176,7 +176,7 @@ $(ROUTE_OUTPUTS): $(LAYOUT_DIR)/5_fill.odb ;
 
 # Threshold-voltage recovery on the routed block
 $(LAYOUT_DIR)/recover.sha256: $(LAYOUT_DIR)/5_fill.odb FORCE
-	$(call update_stamp,$(LAYOUT_DIR)/5_fill.odb $(SDC) flow/recover.tcl flow/scenes.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYPNR_TOOL_TAG))
+	$(call update_stamp,$(LAYOUT_DIR)/5_fill.odb $(SDC) flow/recover.tcl flow/scenes.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/recover.sha256
 	rm -f $@ $(LAYOUT_DIR)/6_final.def
@@ -224,7 +224,7 @@ VIEWS_ENV     = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC)
 views: $(VIEWS_DIR)/hobby_ilp.spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hobby_ilp_$(corner).lib)
 
 $(VIEWS_DIR)/views.sha256: $(LAYOUT_DIR)/6_final.odb FORCE
-	$(call update_stamp,$(LAYOUT_DIR)/6_final.odb $(SDC) $(VIEWS_SDC) flow/views.tcl flow/timing_model.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYPNR_TOOL_TAG))
+	$(call update_stamp,$(LAYOUT_DIR)/6_final.odb $(SDC) $(VIEWS_SDC) flow/views.tcl flow/timing_model.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
 
 $(VIEWS_DIR)/hobby_ilp.spef: $(VIEWS_DIR)/views.sha256
 	rm -f $@
@@ -389,7 +389,7 @@ signoff-run:
 # Each step runs even when an earlier one failed, and leaves one line in the
 # summary. The flow is taken through placement on every landing.
 CI_DIR   := $(BUILD_DIR)/ci
-CI_STEPS := model function synth eqcheck floorplan place layout-check eqcheck-place early
+CI_STEPS := model function synth equivalence floorplan place layout-check equivalence-place early
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -415,26 +415,26 @@ ci-function:
 
 ci-synth: synth
 
-ci-eqcheck: eqcheck
+ci-equivalence: equivalence
 
 ci-floorplan: floorplan
 
 ci-place: place
 
-ci-eqcheck-place: eqcheck-place
+ci-equivalence-place: equivalence-place
 
 ci-layout-check: place
 	openroad -no_init -exit scripts/check_floorplan.tcl
 	LAYOUT=$(LAYOUT_DIR)/2_place.def VT_LIST="$(LAYOUT_VT)" openroad -no_init -exit scripts/check_flow.tcl
 
 ci-early: place
-	signoff run signoff/hobby_ilp.toml --early $(LAYOUT_DIR)/2_place.def -j $(NUM_THREADS)
+	signoff run signoff/hobby_ilp.toml --early $(LAYOUT_DIR)/2_place.def -j $(NUM_THREADS) --out $(BUILD_DIR)/signoff/early
 
 # ============================================================================
 # Cleaning
 # ============================================================================
 
 clean:
-	rm -rf $(SYNTH_DIR) $(EQCHECK_DIR) $(BENCH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR)
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BENCH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR)
 
 FORCE:
