@@ -5,10 +5,15 @@
 include = "signoff/hobby_ilp.limits.toml"
 design  = "design.json"
 
+# The layout is the final one unless named, so that a check can also be run
+# on the routed block before recovery (-D layout=5_fill)
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/synth/hobby_ilp.v"
-def   = "build/pnr/6_final.def"
-gds   = "build/pnr/6_final.gds"
+def   = "build/pnr/$layout.def"
+gds   = "build/pnr/$layout.gds"
 
 # ============================================================================
 # Modes
