@@ -68,3 +68,19 @@ proc write_stage_report {report} {
   report_checks -path_delay min -scenes FF -group_path_count 10 \
     -fields {slew cap fanout} -digits 1                              >> $report
 }
+
+# Hold slack of every endpoint within 60 ps of a miss, one file a scene,
+# to set the hold margins against sign-off's own slacks
+proc write_hold_slacks {prefix} {
+  foreach scene {FF FF_shift SS SS_shift} {
+    set out [open ${prefix}_$scene.tsv w]
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max 60] {
+      puts $out [format "%s\t%s\t%.2f" \
+        [get_full_name [get_property $path endpoint]] \
+        [get_full_name [get_property $path startpoint]] \
+        [get_property $path slack]]
+    }
+    close $out
+  }
+}
