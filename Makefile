@@ -159,7 +159,7 @@ route: $(LAYOUT_DIR)/5_fill.odb
 recover: $(LAYOUT_DIR)/6_final.odb
 
 $(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/2_place.odb FORCE
-	$(call update_stamp,$(LAYOUT_DIR)/2_place.odb $(SDC) flow/cts.tcl flow/scenes.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
+	$(call update_stamp,$(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/scan_chains.txt $(SDC) flow/cts.tcl flow/scan_reorder.tcl flow/scenes.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
 
 $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/cts.sha256
 	rm -f $@

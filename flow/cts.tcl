@@ -136,9 +136,13 @@ proc leaf_buffers {root} {
 }
 
 # A memory clock pin loads about as much as 50 register pins, so it gets a
-# buffer of its own beside the pin. That buffer is fed from the same net as
-# the nearest leaf buffer, so its latency comes close to the registers'.
+# buffer of its own beside the pin. Fed from the same net as the nearest
+# leaf buffer, the pin was clocked about 36 ps after the registers at SS,
+# which cost some 800 hold buffers on memory inputs. The buffer is fed two
+# levels further up instead, so the memories are clocked ahead of the
+# registers. Their inputs keep about 50 ps of setup slack at SS.
 set memory_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set memory_tap_levels 2
 set index 0
 foreach entry $memory_clocks {
   lassign $entry pin root_name
@@ -158,10 +162,24 @@ foreach entry $memory_clocks {
     error "CTS: no leaf buffer of $root_name for [$memory getName]"
   }
 
+  set tap [[$nearest findITerm A] getNet]
+  for {set level 0} {$level < $memory_tap_levels} {incr level} {
+    set driver ""
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set tap [[$driver findITerm A] getNet]
+  }
+
   set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$index]
   set net    [odb::dbNet_create $block clknet_memory_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect $tap
   [$buffer findITerm Y] connect $net
   $pin connect $net
 
@@ -189,12 +207,19 @@ read_sdc $sdc_file
 add_shift_mode $sdc_file
 
 # ----------------------------------------------------------------------------
+# Scan order along the tree
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+source $flow_dir/scan_reorder.tcl
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# The memories' inputs need about 50 ps of hold at every corner, and hold is
-# read about 5 ps worse at sign-off than here, hence the margin.
-set hold_margin 15
+# Routing repairs hold again on global routes, so this margin only keeps
+# the first repair from leaving ends that barely pass.
+set hold_margin 5
 
 estimate_parasitics -placement
 repair_design
