@@ -28,7 +28,10 @@ set_wire_rc -clock -layers {M5 M6}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set hold_margin 15
+# Hold read on global routes came out up to 3 ps better than on the
+# extracted routes, and the flow's extracted hold up to 6.5 ps better than
+# sign-off's at a few memory inputs (runs record 006), hence 10 ps.
+set hold_margin 10
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -53,8 +56,7 @@ estimate_parasitics -global_routing
 puts [format "Route: global routes, setup %.1f ps, hold %.1f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Extraction reads hold about 10 ps worse than the global routes, so the
-# repair runs whenever the hold margin is not kept.
+# The repair runs whenever the hold margin is not kept
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
   global_route -start_incremental
   repair_design
@@ -67,6 +69,7 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
   puts [format "Route: after repair, setup %.1f ps, hold %.1f ps" \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 }
+write_hold_slacks $build_dir/4_hold_slack
 
 # ----------------------------------------------------------------------------
 # Detailed routing
