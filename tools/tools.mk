@@ -60,6 +60,13 @@ define run_simulation
 	$(POPPY) sim --threads 1 --top $(1) $(2) $(3) > $(4) 2>&1
 endef
 
+# The simulator sets parameters of its top modules only, so a parameter of
+# the design is set through a second top that passes it down.
+# Arguments: tops, parameter of a top (NAME=VALUE), files, plusargs, log file
+define run_simulation_with_parameter
+	$(POPPY) sim --threads 1 $(foreach top,$(1),--top $(top)) -G $(2) $(3) $(4) > $(5) 2>&1
+endef
+
 # Netlist runs take the cell models without their specify blocks.
 # Arguments: top, files, plusargs, log file
 define run_gate_simulation
