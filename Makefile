@@ -113,6 +113,35 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 	touch $@
 
 # ============================================================================
+# Workload run at another column count
+# ============================================================================
+
+# The workload run with the design built at COLUMNS search columns and the
+# RTL left at its default. The figures and the verdict are printed, and the
+# target fails with the run, as a count that misses the interval does.
+COLUMNS          ?= $(SAD_COLUMNS)
+COLUMNS_TOP      := tb/ilp_tb_columns.sv
+COLUMNS_LOG      := $(BENCH_DIR)/workload_columns_$(COLUMNS).log
+WORKLOAD_ARGS    := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["plusargs"][0])')
+
+.PHONY: bench-columns
+
+bench-columns:
+	@mkdir -p $(BENCH_DIR)
+	@rm -f $(COLUMNS_LOG)
+	@if $(call run_simulation_with_parameter,$(BENCH_TOP) ilp_tb_columns,COLUMNS=$(COLUMNS),$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(COLUMNS_TOP),$(WORKLOAD_ARGS) +period_ns=0.889,$(COLUMNS_LOG)); \
+	  then status=0; else status=$$?; fi; \
+	grep -E '^(NOTE: SAD_COLUMNS|FIGURE|BENCH)' $(COLUMNS_LOG) || tail -20 $(COLUMNS_LOG); \
+	if [ $$status -ne 0 ] || ! grep -qx 'NOTE: SAD_COLUMNS $(COLUMNS)' $(COLUMNS_LOG) \
+	   || [ "$$(grep -c '^FIGURE \(block_interval\|result_latency\)_cycles [0-9]*$$' $(COLUMNS_LOG))" -ne 2 ]; then \
+	  echo "bench-columns $(COLUMNS): FAIL, no measurement (exit $$status, $(COLUMNS_LOG))"; exit 1; \
+	elif grep -q 'BENCH FAIL' $(COLUMNS_LOG) || [ "$$(tail -n 1 $(COLUMNS_LOG))" != "BENCH PASS" ]; then \
+	  echo "bench-columns $(COLUMNS): FAIL ($(COLUMNS_LOG))"; exit 1; \
+	else \
+	  echo "bench-columns $(COLUMNS): pass"; \
+	fi
+
+# ============================================================================
 # Layout
 # ============================================================================
 
