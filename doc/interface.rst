@@ -190,7 +190,7 @@ started its inter-layer search. ``tok_ready`` is never high in two consecutive
 cycles, so one admission lets exactly one token in. While admission is open
 and no token is offered, ``tok_ready`` alternates between high and low.
 
-With ``SAD_COLUMNS`` = 8 and a fetch unit that sends each block's words back to
+With ``SAD_COLUMNS`` = 9 and a fetch unit that sends each block's words back to
 back, the interval between token transfers is at most 600 cycles in steady
 state. A block's data are at most 157 words: 16 source, 48 temporal and 93
 base words (31 rows of three words).
