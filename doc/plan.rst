@@ -24,41 +24,90 @@ floorplan, the clocks and the power grid that implement it.
 2.1 Block interval
 ------------------
 
-The search sets the block interval. With ``SAD_COLUMNS`` = 8, each reference
-takes two passes of 9 offset rows by 16 source rows, so 288 cycles, and the
-two references take 576. The specification allows 600, which leaves 24 cycles
-(4%) for the hand-over between searches.
+The upsampler's passes set the block interval at ``SAD_COLUMNS`` = 9. A
+token is taken only once the block before has started its inter-layer
+search, which waits for that block's passes, which in turn wait for its last
+data word. The interval is therefore the intake of a block (from its token
+to its last word), two cycles to start the upsampler, the passes, and one
+cycle to admit the next token. The parts are given below for a fetch unit
+that sends each block's words back to back.
 
-.. table:: Block schedule in steady state, cycles after the token transfer
+.. table:: Block interval at 9 columns, in clk_core cycles
 
-   ============================================  ======  ============
+   ==========================================================  ======
+   Part                                                        Cycles
+   ==========================================================  ======
+   Token to the last of 157 data words, one a cycle            158
+   Source words held by the running search's source reads      16
+   Data-done flag and upsampler start                          2
+   Horizontal and vertical passes                              413
+   Admission of the next token                                 1
+   Interval, at most                                           590
+   ==========================================================  ======
+
+The bound is 10 cycles (1.7%) under the specification's 600. While a block's
+words arrive, the only search running is the inter-layer search of the
+block before. Base words never wait, because that block's passes have ended,
+and temporal words never wait, because the search reads the inter-layer
+window. Each of the search's 16 source reads can hold one source word for a
+cycle. The workload run measured 576 cycles (runs record 001).
+
+The passes take 413 cycles for every footprint: 12 cycles for the window
+origin (a multiply of two bits a cycle), 33 slots of 12 cycles and 5 cycles
+to write the last window row and signal done. In each slot one base row can
+be fetched, one intermediate row written to the ring and one window row
+computed. The first window row can start nine slots after the first fetch,
+once eight base rows are in the ring, and the 24 window rows take one slot
+each, so every step from 1 to 16 takes 33 slots.
+
+Each SAD column computes one horizontal offset, so nine columns search a
+reference in one pass of 9 offset rows by 16 source rows, one window row a
+cycle. A search takes 157 cycles: one to start, 144 reads, seven pipeline
+stages (read, read data, input registers, absolute differences, quarter
+sums, row sum and ring head), four compare levels over 16 leaves and the
+done register. The temporal search starts once the data are in and the
+array is free, and ends well before the passes do.
+
+.. table:: Schedule of a block of 157 words with no waits, in cycles after its token transfer
+
+   ============================================  ======  ======
    Step                                          Start   End
-   ============================================  ======  ============
-   Previous block's inter-layer search           0       288
-   Data words, at most 157                       1       158
-   Horizontal and vertical passes (33 slots)     158     571
-   Temporal search                               288     576
-   Inter-layer search, next token admitted       576     864
-   Result ready after the compare                        about 880
+   ============================================  ======  ======
+   Previous block's inter-layer search           0       157
+   Data words                                    2       158
+   Temporal search                               160     317
+   Horizontal and vertical passes (33 slots)     160     573
+   Inter-layer search, next token admitted       574     731
    Result leaves                                 1,280
-   ============================================  ======  ============
+   ============================================  ======  ======
 
-The passes take 413 cycles for every footprint: the origin multiply (about
-12 cycles), 33 slots of 12 cycles, one intermediate row and one output row
-per slot, and a short tail. A block with all 157 data words therefore ends
-its passes near cycle 571, ahead of its inter-layer search at 576. A fetch
-unit that sends only the words that are new to the region ends them earlier.
+With 6 to 8 columns a reference takes two passes (288 reads) and a search
+300 cycles. The array then runs one search after another, each starting a
+cycle after the last has ended, so a block's two searches set the interval
+at 602 cycles for any block whose words come back to back. The workload run
+measured 602 at 6 and 8 columns and failed on it (runs record 001), so those
+settings do not meet the specification.
 
 2.2 Result slot
 ---------------
 
-A result is ready about 880 cycles after its token, so about 400 cycles of
-the 1,280-cycle slot absorb stalls of the fetch unit. Tokens are at least 576
-cycles apart in steady state, and about 360 apart after an idle period (the
-data of one block and its temporal search). At most three results therefore
-wait for their slots. The queue has four entries, indexed by the token count
-mod 4, and admission waits while all four are in use, which never binds at 8
-columns.
+A block's result is complete when its inter-layer search ends, 157 cycles
+after its passes, so at most 747 cycles after its token with back-to-back
+words. Of the 1,280-cycle slot, at least 533 cycles are left for stalls of
+the fetch unit. A block whose last word arrives more than about 700 cycles
+after its token has no result at its slot and is sent as late.
+
+A block holds a queue entry for 1,278 cycles, from the edge after its token
+until its slot. Tokens are at least 417 cycles apart, even after an idle
+period, because every token waits for the passes of the block before (the
+shortest intake is a block whose only word was taken and held before its
+token).
+Three such intervals take 1,251 cycles and four take 1,668, so at most four
+blocks hold entries at once. The queue has four entries, indexed by the
+token count mod 4, and admission waits while all four are in use. That wait
+could bind only at token intervals under 320 cycles (1,278 / 4), so it never
+binds at 9 columns. The workload run measured a latency of 1,280 cycles for
+every block (runs record 001).
 
 2.3 Throughput
 --------------
@@ -104,10 +153,34 @@ registers that are always written before they are read have no reset.
 4.1 Outline
 -----------
 
-The core is 249.48 x 124.74 um (2:1), sized by the floorplan script from the
-synthesized cell area at 52% utilization, with each flip-flop counted at the
-area of its scan twin. The nine memories take 9,242 um2 and the cells about
-6,300 um2 after synthesis.
+The die and the core are one rectangle of 252.18 x 126.09 um (2:1), 31,797
+um2. The floorplan script sized it from the synthesized netlist at 52%
+starting utilization, counting each flip-flop at the area of its scan twin,
+because the swap follows the floorplan. The cells then take 7,308 um2 and
+the nine memories 9,243 um2 (the area of their abstract views), 16,551 um2
+in all. At 52% that asks for 31,829 um2, whose 2:1 height of 126.15 um
+rounds to 467 rows of 0.27 um (126.09 um), with a width of twice that (4,670
+sites of 0.054 um). The starting utilization is then 16,551 / 31,797 =
+52.05%. The outline is now fixed, and the sign-off limits hold the die area
+between 31,700 and 31,800 um2.
+
+The cell and memory areas of the block are given below. Both rows come from
+the build of the ``make signoff`` run of runs record 005.
+
+.. table:: Cell and memory area
+
+   ===========================================  ======  ===========  ==============  ===========  =============================
+   Stage                                        Cells   Cells (um2)  Memories (um2)  Utilization  Source
+   ===========================================  ======  ===========  ==============  ===========  =============================
+   Floorplan, flip-flops at scan-twin area      40,567  7,308        9,243           52.05%       Utilization script
+   Routed block after Vt recovery               50,679  8,227        9,243           54.94%       Sign-off, utilization script
+   ===========================================  ======  ===========  ==============  ===========  =============================
+
+Without the scan twins the synthesized cells take about 6,300 um2 (15,529
+um2 with the memories in runs record 001). The routed block has 10,112
+cells more than the netlist: port buffers, the clock trees, one lockup
+latch, electrical and setup repair, and about 5,200 hold buffers (runs
+record 003).
 
 4.2 Memories
 ------------
