@@ -49,9 +49,9 @@ passes set the interval, 576 cycles in the workload run. At 6 to 8 columns a
 reference takes two passes and a search 300 cycles. The array then runs
 searches back to back, each starting one cycle after the last has ended, so
 the two searches of a block set the interval at 602 cycles in steady state
-whatever the data. An earlier version of this record gave 600 at 8 columns,
-which was not a measurement. The cell counts were not redone on the current
-RTL.
+for any block whose words come back to back. An earlier version of this
+record gave 600 at 8 columns, which was not a measurement. The cell counts
+were not redone on the current RTL.
 
 The planned size of about 50,000 cells is corrected to about 40,500 cells at
 synthesis, 19% under the plan. By unit, from a synthesis that kept the
