@@ -18,6 +18,12 @@ temporal window at 81 offsets each, and sends one result word east exactly
 interface specification. This document gives the sizes, the schedule, the
 floorplan, the clocks and the power grid that implement it.
 
+The RTL was frozen at commit ``91f0f60``, whose RTL equals that of commit
+``8933552``, after the ``make signoff`` run of 2026-12-25 gave SIGNOFF PASS
+(runs record 005). An RTL change after the freeze needs a reason from a
+report, a review or a failing test, named in its commit message and in the
+run record that follows it. The outline of section 4.1 was frozen with it.
+
 2 Cycle budget
 ==============
 
@@ -154,15 +160,18 @@ registers that are always written before they are read have no reset.
 -----------
 
 The die and the core are one rectangle of 252.18 x 126.09 um (2:1), 31,797
-um2. The floorplan script sized it from the synthesized netlist at 52%
-starting utilization, counting each flip-flop at the area of its scan twin,
-because the swap follows the floorplan. The cells then take 7,308 um2 and
+um2. It was sized from the synthesized netlist at 52% starting utilization
+before the freeze, and the floorplan script now sets it as given. Each
+flip-flop is counted at the area of its scan twin, because the swap follows
+the floorplan. The cells then take 7,308 um2 and
 the nine memories 9,243 um2 (the area of their abstract views), 16,551 um2
 in all. At 52% that asks for 31,829 um2, whose 2:1 height of 126.15 um
 rounds to 467 rows of 0.27 um (126.09 um), with a width of twice that (4,670
 sites of 0.054 um). The starting utilization is then 16,551 / 31,797 =
-52.05%. The outline is now fixed, and the sign-off limits hold the die area
-between 31,700 and 31,800 um2.
+52.05%. The floorplan script reports this figure, the floorplan check fails
+if it leaves 52% by more than half a point or if the outline or its ratio
+moves, and the sign-off limits hold the die area between 31,700 and 31,800
+um2.
 
 The cell and memory areas of the block are given below. Both rows come from
 the build of the ``make signoff`` run of runs record 005.

@@ -27,8 +27,10 @@ set pin_channel   10.0
 set macro_halo     1.0
 set tap_distance  25
 
-set utilization   0.52
-set aspect_ratio  0.5
+# The outline was frozen with the RTL. Its starting utilization is reported
+# and held at 52% by the floorplan check.
+set core_width    252.18
+set core_height   126.09
 
 # The middle of the south edge lies under u_ilwin_ram1 and its channel, so
 # the clock pin takes the nearest free stretch.
@@ -93,11 +95,11 @@ foreach lib [$db getLibs] {
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set row_count   [expr {round(sqrt($core_area * $aspect_ratio) / $row_height)}]
-set core_height [expr {$row_count * $row_height}]
-set site_count  [expr {round($core_height / $aspect_ratio / $site_width)}]
-set core_width  [expr {$site_count * $site_width}]
+set row_count  [expr {$core_height / $row_height}]
+set site_count [expr {$core_width / $site_width}]
+if {abs($row_count - round($row_count)) > 1e-6 || abs($site_count - round($site_count)) > 1e-6} {
+  error "Floorplan: the outline $core_width x $core_height um is not a whole number of sites and rows"
+}
 
 puts [format "Floorplan: cells %.1f um2, memories %.1f um2, core %.3f x %.3f um, utilization %.2f %%" \
   $cell_area $macro_area $core_width $core_height \

@@ -6,10 +6,12 @@
 # Rules
 # ----------------------------------------------------------------------------
 
+set outline_width      252.18
+set outline_height     126.09
 set target_utilization 52.0
-set utilization_margin  2.0
+set utilization_margin  0.5
 set aspect_ratio        2.0
-set aspect_margin       0.01
+set aspect_margin       0.0001
 set channel_width      10.0
 set top_signal_layer    7
 
@@ -103,11 +105,33 @@ if {$site_width == 0} {
 # Outline
 # ----------------------------------------------------------------------------
 
+# The outline is frozen: die and core must both be exactly the given size
+set die_width  [um [$die dx]]
+set die_height [um [$die dy]]
+set detail [format "die %.3f x %.3f um, core %.3f x %.3f um, frozen at %.3f x %.3f um" \
+  $die_width $die_height $core_width $core_height $outline_width $outline_height]
+set outline_ok 1
+foreach size [list $die_width $core_width] {
+  if {abs($size - $outline_width) > 0.5 / $dbu} {
+    set outline_ok 0
+  }
+}
+foreach size [list $die_height $core_height] {
+  if {abs($size - $outline_height) > 0.5 / $dbu} {
+    set outline_ok 0
+  }
+}
+if {$outline_ok} {
+  pass outline $detail
+} else {
+  fail outline $detail
+}
+
 set ratio [expr {$core_width / $core_height}]
 if {abs($ratio / $aspect_ratio - 1.0) > $aspect_margin} {
-  fail outline [format "core %.3f x %.3f um, ratio %.4f" $core_width $core_height $ratio]
+  fail aspect [format "core ratio %.5f, %.1f:1 expected" $ratio $aspect_ratio]
 } else {
-  pass outline [format "core %.3f x %.3f um, ratio %.4f" $core_width $core_height $ratio]
+  pass aspect [format "core ratio %.5f" $ratio]
 }
 
 # ----------------------------------------------------------------------------
