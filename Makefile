@@ -341,6 +341,26 @@ xcheck: $(XCHECK_NETLIST)
 	fi
 
 # ============================================================================
+# Hold census
+# ============================================================================
+
+# Hold buffers by the pins they feed, the clock trees, and the flow's hold
+# slack by endpoint against that of the last whole sign-off run
+CENSUS_DIR     := $(BUILD_DIR)/census
+CENSUS_LAYOUT  ?= $(LAYOUT_DIR)/6_final.odb
+CENSUS_SIGNOFF ?= $(BUILD_DIR)/signoff/hobby_ilp/timing
+
+.PHONY: hold-census
+
+hold-census: $(CENSUS_LAYOUT)
+	@mkdir -p $(CENSUS_DIR)
+	LAYOUT=$(CENSUS_LAYOUT) REPORT_DIR=$(CENSUS_DIR) VT_LIST="$(LAYOUT_VT)" NUM_THREADS=$(NUM_THREADS) \
+	  $(call run_layout,scripts/hold_census.tcl,$(CENSUS_DIR)/census.log) > /dev/null
+	@cat $(CENSUS_DIR)/hold_buffers.txt
+	python3 scripts/hold_correlation.py --flow $(CENSUS_DIR) --signoff $(CENSUS_SIGNOFF) \
+	  | tee $(CENSUS_DIR)/correlation.txt
+
+# ============================================================================
 # Threshold mix, leakage and utilization
 # ============================================================================
 
