@@ -361,6 +361,27 @@ hold-census: $(CENSUS_LAYOUT)
 	  | tee $(CENSUS_DIR)/correlation.txt
 
 # ============================================================================
+# Paths by group
+# ============================================================================
+
+# Worst setup paths of the port groups and the memories at SS, timed on the
+# parasitics of the last whole sign-off run
+PATHS_DIR    := $(BUILD_DIR)/paths
+PATHS_LAYOUT ?= $(LAYOUT_DIR)/6_final.def
+PATHS_SPEF   ?= $(BUILD_DIR)/signoff/hobby_ilp/parasitics/SS.spef
+
+.PHONY: path-report
+
+path-report: $(PATHS_LAYOUT) $(PATHS_SPEF)
+	@mkdir -p $(PATHS_DIR)
+	@rm -f $(PATHS_DIR)/func_SS.rpt
+	@CORNER=SS MODE=func LAYOUT=$(PATHS_LAYOUT) SPEF=$(PATHS_SPEF) REPORT=$(PATHS_DIR)/func_SS.rpt \
+	  openroad -no_init -exit scripts/path_report.tcl > $(PATHS_DIR)/func_SS.log 2>&1; status=$$?; \
+	grep '^path_report' $(PATHS_DIR)/func_SS.log || tail -20 $(PATHS_DIR)/func_SS.log; \
+	grep '^====' $(PATHS_DIR)/func_SS.rpt; \
+	[ $$status -eq 0 ] && grep -q '^path_report: pass' $(PATHS_DIR)/func_SS.log
+
+# ============================================================================
 # Threshold mix, leakage and utilization
 # ============================================================================
 
