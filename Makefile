@@ -426,6 +426,7 @@ utilization: $(UTILIZATION_FLOORPLAN) $(UTILIZATION_FINAL)
 # summary. Only SIGNOFF PASS counts as a pass.
 SIGNOFF_CONFIG := signoff/hobby_ilp.toml
 SIGNOFF_JOBS   ?= 8
+SIGNOFF_ARGS   ?=
 SIGNOFF_STEPS  := signoff-run scan-sim xcheck vt-mix utilization
 
 .PHONY: signoff signoff-run
@@ -448,9 +449,28 @@ signoff: finish views
 
 signoff-run:
 	@mkdir -p $(REPORTS_DIR)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(REPORTS_DIR)/signoff_command.log 2>&1; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(REPORTS_DIR)/signoff_command.log 2>&1; status=$$?; \
 	tail -40 $(REPORTS_DIR)/signoff_command.log; \
 	[ $$status -eq 0 ] && tail -n 1 $(REPORTS_DIR)/signoff_command.log | grep -Eq '^SIGNOFF PASS( |$$)'
+
+# ============================================================================
+# Release
+# ============================================================================
+
+# The release run starts from a checkout without changes and an empty build
+# folder, and runs sign-off with the release bars: nothing may be open and
+# every fault entry runs.
+.PHONY: release
+
+release:
+	@if [ -n "$$(git status --porcelain)" ]; then \
+	  git status --short; echo "release: FAIL, the checkout has changes"; exit 1; \
+	fi
+	rm -rf $(BUILD_DIR)/*
+	@mkdir -p $(REPORTS_DIR)
+	@git rev-parse HEAD > $(REPORTS_DIR)/release_commit.txt
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
+	@echo "release: commit $$(cat $(REPORTS_DIR)/release_commit.txt)"
 
 # ============================================================================
 # Continuous integration
