@@ -18,15 +18,11 @@ if {[info exists ::env(NUM_THREADS)]} {
 source $flow_dir/platform.tcl
 read_db $build_dir/6_final.odb
 
-set ::SIGNOFF_MODE     func
-set ::clock_tree_built 1
-read_sdc $sdc_file
-
 # ----------------------------------------------------------------------------
 # Netlist and abstract
 # ----------------------------------------------------------------------------
 
-write_verilog -remove_cells {FILLER* TAPCELL*} $views_dir/hobby_ilp.v
+write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $views_dir/hobby_ilp.v
 write_abstract_lef -bloat_occupied_layers $views_dir/hobby_ilp.lef
 
 # ----------------------------------------------------------------------------
@@ -41,6 +37,14 @@ read_spef  $views_dir/hobby_ilp.spef
 # ----------------------------------------------------------------------------
 # Constraints and timing
 # ----------------------------------------------------------------------------
+
+# The constraints are read only now, because the port budgets take their
+# reference register from the clock arrivals, which need the extracted wires.
+# write_sdc then gives every budget as a plain number against that register,
+# so the file sources nothing and needs no helper procs.
+set ::SIGNOFF_MODE     func
+set ::clock_tree_built 1
+read_sdc $sdc_file
 
 write_sdc -map_hpins $views_dir/hobby_ilp.sdc
 
