@@ -215,19 +215,22 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/gds.sha256
 # ============================================================================
 
 # Netlist, abstract, parasitics and constraints come from one session, and
-# the Liberty view of each corner from a session of its own.
+# the Liberty view of each corner from a session of its own. The GDS belongs
+# to the hand-off set, so views builds it too.
 VIEWS_DIR    := $(BUILD_DIR)/views
 VIEW_CORNERS := SS TT FF
 VIEWS_SDC    := constraints/hobby_ilp_views.sdc
 VIEWS_ENV     = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC)
+VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/hobby_ilp.,v lef spef sdc)
+VIEWS_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hobby_ilp_$(corner).lib)
 
-views: $(VIEWS_DIR)/hobby_ilp.spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hobby_ilp_$(corner).lib)
+views: $(LAYOUT_DIR)/6_final.gds $(VIEWS_LAYOUT) $(VIEWS_TIMING)
 
 $(VIEWS_DIR)/views.sha256: $(LAYOUT_DIR)/6_final.odb FORCE
 	$(call update_stamp,$(LAYOUT_DIR)/6_final.odb $(SDC) $(VIEWS_SDC) flow/views.tcl flow/timing_model.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
 
-$(VIEWS_DIR)/hobby_ilp.spef: $(VIEWS_DIR)/views.sha256
-	rm -f $@
+$(VIEWS_LAYOUT) &: $(VIEWS_DIR)/views.sha256
+	rm -f $(VIEWS_LAYOUT)
 	$(VIEWS_ENV) $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views.log)
 
 $(VIEWS_DIR)/hobby_ilp_%.lib: $(VIEWS_DIR)/hobby_ilp.spef
