@@ -237,6 +237,20 @@ $(VIEWS_DIR)/hobby_ilp_%.lib: $(VIEWS_DIR)/hobby_ilp.spef
 	rm -f $@
 	$(VIEWS_ENV) CORNER=$* $(call run_layout,flow/timing_model.tcl,$(VIEWS_DIR)/timing_model_$*.log)
 
+# The read-back check takes the views as they stand, with the sign-off run
+# of the same layout, and builds nothing. CHECK_VIEWS_ONLY picks sections.
+CHECK_VIEWS_SIGNOFF ?= $(BUILD_DIR)/signoff/hobby_ilp
+CHECK_VIEWS_ONLY    ?= abstract,gds,netlist,liberty,constraints,timing,clocks
+
+.PHONY: check-views
+
+check-views:
+	@mkdir -p $(REPORTS_DIR)
+	@$(GDS_PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --layout $(LAYOUT_DIR)/6_final.def \
+	  --gds $(LAYOUT_DIR)/6_final.gds --signoff $(CHECK_VIEWS_SIGNOFF) --cell-lef $(GDS_LEFS) \
+	  --report $(REPORTS_DIR)/views_check.txt --work $(REPORTS_DIR)/views_check \
+	  --only $(CHECK_VIEWS_ONLY) --threads $(NUM_THREADS)
+
 # ============================================================================
 # Scan shift simulation
 # ============================================================================
@@ -359,7 +373,7 @@ utilization: $(UTILIZATION_FLOORPLAN) $(UTILIZATION_FINAL)
 # summary. Only SIGNOFF PASS counts as a pass.
 SIGNOFF_CONFIG := signoff/hobby_ilp.toml
 SIGNOFF_JOBS   ?= 8
-SIGNOFF_STEPS  := signoff-run scan-sim xcheck vt-mix utilization
+SIGNOFF_STEPS  := signoff-run check-views scan-sim xcheck vt-mix utilization
 
 .PHONY: signoff signoff-run
 
