@@ -79,11 +79,11 @@ class Report:
             columns = table["columns"] + ["Result"]
             rows = table["rows"] or [["(no rows)"] + [""] * (len(columns) - 1)]
             widths = [max(len(columns[i]), *(len(row[i]) for row in rows)) for i in range(len(columns))]
-            rule = "  ".join("=" * width for width in widths)
-            lines += [table["title"], "-" * len(table["title"]), "", table["intro"], "", rule,
-                      "  ".join(name.ljust(width) for name, width in zip(columns, widths)).rstrip(), rule]
+            rule = "   " + "  ".join("=" * width for width in widths)
+            lines += [table["intro"], "", f".. table:: {table['title']}", "", rule,
+                      ("   " + "  ".join(name.ljust(width) for name, width in zip(columns, widths))).rstrip(), rule]
             for row in rows:
-                lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+                lines.append(("   " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths))).rstrip())
             lines += [rule, ""]
         return "\n".join(lines)
 
@@ -860,8 +860,8 @@ def flat_worst(signoff, kind, ports, direction):
 def check_timing(report, context):
     table = report.table(
         "Port timing against sign-off",
-        "The Liberty view of each corner is timed in a parent that drives and loads the ports as the block's "
-        "constraints do. Its worst slack in each port group is compared with the flat sign-off run at the same "
+        "The Liberty view of each corner is timed in a parent that drives and loads the ports and derates cell "
+        "delays as the block's constraints do. Its worst slack in each port group is compared with the flat sign-off run at the same "
         "corner in func mode. The flat arc is the Liberty arc moved by the difference in slack.",
         ["Group", "Check", "Corner", "Port (views, sign-off)", "Liberty arc (ps)", "Flat arc (ps)",
          "Views slack (ps)", "Sign-off slack (ps)", "Limit (ps)"])
@@ -896,7 +896,7 @@ def check_clocks(report, context):
         "Clock insertion delay",
         "Insertion delay runs from the clock pin to the registers, midway between early and late arrival. "
         "Liberty gives the earliest and latest register; the netlist and SPEF give the mean over the registers, "
-        "as sign-off does (clock_arrival figures of report.json). Both include the port's driving cell.",
+        "as sign-off's clock arrival figures do. Both include the port's driving cell.",
         ["Clock", "Corner", "Liberty min - max (ps)", "Liberty mid (ps)", "Netlist and SPEF (ps)",
          "Sign-off (ps)", "Limit (ps)"])
     for clock in ("clk_core", "pclk"):
