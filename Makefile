@@ -244,24 +244,41 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/gds.sha256
 # ============================================================================
 
 # Netlist, abstract, parasitics and constraints come from one session, and
-# the Liberty view of each corner from a session of its own.
+# the Liberty view of each corner from a session of its own. The GDS belongs
+# to the hand-off set, so views builds it too.
 VIEWS_DIR    := $(BUILD_DIR)/views
 VIEW_CORNERS := SS TT FF
 VIEWS_SDC    := constraints/hobby_ilp_views.sdc
 VIEWS_ENV     = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC)
+VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/hobby_ilp.,v lef spef sdc)
+VIEWS_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hobby_ilp_$(corner).lib)
 
-views: $(VIEWS_DIR)/hobby_ilp.spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hobby_ilp_$(corner).lib)
+views: $(LAYOUT_DIR)/6_final.gds $(VIEWS_LAYOUT) $(VIEWS_TIMING)
 
 $(VIEWS_DIR)/views.sha256: $(LAYOUT_DIR)/6_final.odb FORCE
 	$(call update_stamp,$(LAYOUT_DIR)/6_final.odb $(SDC) $(VIEWS_SDC) flow/views.tcl flow/timing_model.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
 
-$(VIEWS_DIR)/hobby_ilp.spef: $(VIEWS_DIR)/views.sha256
-	rm -f $@
+$(VIEWS_LAYOUT) &: $(VIEWS_DIR)/views.sha256
+	rm -f $(VIEWS_LAYOUT)
 	$(VIEWS_ENV) $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views.log)
 
 $(VIEWS_DIR)/hobby_ilp_%.lib: $(VIEWS_DIR)/hobby_ilp.spef
 	rm -f $@
 	$(VIEWS_ENV) CORNER=$* $(call run_layout,flow/timing_model.tcl,$(VIEWS_DIR)/timing_model_$*.log)
+
+# The read-back check takes the views as they stand, with the sign-off run
+# of the same layout, and builds nothing. CHECK_VIEWS_ONLY picks sections.
+CHECK_VIEWS_SIGNOFF ?= $(BUILD_DIR)/signoff/hobby_ilp
+CHECK_VIEWS_ONLY    ?= abstract,gds,netlist,liberty,constraints,timing,clocks
+
+.PHONY: check-views
+
+check-views:
+	@mkdir -p $(REPORTS_DIR)
+	@$(GDS_PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --layout $(LAYOUT_DIR)/6_final.def \
+	  --gds $(LAYOUT_DIR)/6_final.gds --signoff $(CHECK_VIEWS_SIGNOFF) --cell-lef $(GDS_LEFS) \
+	  --report $(REPORTS_DIR)/views_check.txt --work $(REPORTS_DIR)/views_check \
+	  --only $(CHECK_VIEWS_ONLY) --threads $(NUM_THREADS)
 
 # ============================================================================
 # Scan shift simulation
@@ -427,7 +444,7 @@ utilization: $(UTILIZATION_FLOORPLAN) $(UTILIZATION_FINAL)
 SIGNOFF_CONFIG := signoff/hobby_ilp.toml
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_ARGS   ?=
-SIGNOFF_STEPS  := signoff-run scan-sim xcheck vt-mix utilization
+SIGNOFF_STEPS  := signoff-run check-views scan-sim xcheck vt-mix utilization
 
 .PHONY: signoff signoff-run
 
