@@ -20,49 +20,205 @@ read_db $build_dir/5_fill.odb
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 read_sdc $sdc_file
+add_shift_mode $sdc_file
 
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
 
-# An LVT cell is swapped for its RVT twin when every path through it keeps
-# this much setup slack at SS. The twins share footprint and pins, so the
-# routing stays as it is. A round that takes the worst slack under the
-# floor is undone on the cells of the failing paths.
-set swap_margin  40.0
-set slack_floor  15.0
-set batch_size   2000
-
-set db    [ord::get_db]
-set block [ord::get_db_block]
-
-# In ps, as the report commands give it
-proc worst_setup {} {
-  return [expr {[sta::worst_slack_cmd max] * 1e12}]
+# Each check is held at its own worst slack and total negative slack before
+# recovery. Setup at FF is held too, although only SS setup is required, so
+# that the setup figures at the faster corners stay as well.
+set checks {
+  setup_func_SS   SS        max
+  setup_shift_SS  SS_shift  max
+  setup_func_FF   FF        max
+  setup_shift_FF  FF_shift  max
+  hold_func_FF    FF        min
+  hold_func_SS    SS        min
+  hold_shift_FF   FF_shift  min
+  hold_shift_SS   SS_shift  min
 }
 
-proc output_slack {inst} {
-  set worst 1e9
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-      if {$pin ne ""} {
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack < $worst} {
-          set worst $slack
+# No cell on a path within this band of a check's worst slack, or loading a
+# net of such a path, is swapped, and no swap may bring a path into it. For
+# each check the band must cover sign-off's slack less this stage's at the
+# worst path, less the lowest such difference at any endpoint near it. That
+# came to about 8 ps in func mode and 12.6 ps for setup in shift mode on the
+# routed block (runs record 006).
+set band 15.0
+
+set batch_size         500
+set retry_size         50
+set paths_per_endpoint 1000
+
+# ----------------------------------------------------------------------------
+# Leakage saving of each twin pair at TT
+# ----------------------------------------------------------------------------
+
+# Sign-off reports power at TT, so the swaps are ranked by the state-free
+# leakage of the TT views, LVT master less its RVT twin.
+proc read_leakage {path} {
+  set channel [open $path rb]
+  if {[string match *.gz $path]} {
+    zlib push gunzip $channel
+  }
+  fconfigure $channel -translation auto -encoding utf-8
+
+  set scale 1e-12
+  set leakage {}
+  set cell ""
+  set in_group 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {leakage_power_unit\s*:\s*"?1([pnum])W} $line -> prefix]} {
+      set scale [dict get {p 1e-12 n 1e-9 u 1e-6 m 1e-3} $prefix]
+    } elseif {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+    } elseif {[regexp {^\s*leakage_power\s*\(\s*\)} $line]} {
+      set in_group 1
+      set value ""
+      set stated 0
+    } elseif {$in_group} {
+      if {[regexp {^\s*when\s*:} $line]} {
+        set stated 1
+      } elseif {[regexp {^\s*value\s*:\s*([-0-9.eE+]+)} $line -> value]} {
+      } elseif {[string match *\}* $line]} {
+        if {!$stated && $value ne "" && $cell ne ""} {
+          set sum [expr {[dict exists $leakage $cell] ? [dict get $leakage $cell] : 0.0}]
+          dict set leakage $cell [expr {$sum + $value * $scale}]
         }
+        set in_group 0
       }
     }
   }
-  return $worst
+  close $channel
+  return $leakage
 }
 
-proc twin_master {master name_from name_to} {
-  set name [regsub "_ASAP7_75t_${name_from}\$" [$master getName] "_ASAP7_75t_${name_to}"]
-  return [$::db findMaster $name]
+set typical_leakage {}
+foreach vt {RVT LVT} {
+  set files {}
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib*]] 0]
+  }
+  lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+  foreach file $files {
+    set typical_leakage [dict merge $typical_leakage [read_leakage $file]]
+  }
+}
+puts "Recover: TT leakage read for [dict size $typical_leakage] cells"
+
+# ----------------------------------------------------------------------------
+# Figures of every check
+# ----------------------------------------------------------------------------
+
+proc check_figures {} {
+  set figures {}
+  foreach {name scene side} $::checks {
+    dict set figures $name [list [worst_slack -$side -scene $scene] [total_negative_slack -$side -scene $scene]]
+  }
+  return $figures
+}
+
+proc electrical_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}
+
+# Slack of every endpoint in a band, by check. A swap beside a path can still
+# move it through the slew at a side input, which no band rule sees, so no
+# endpoint in a band may lose any slack.
+proc band_endpoints {} {
+  set slacks {}
+  foreach {name scene side} $::checks {
+    set limit [expr {[lindex [dict get $::floors $name] 0] + $::band}]
+    foreach path [find_timing_paths -path_delay $side -scenes $scene -slack_max $limit \
+                    -group_path_count 10000000 -endpoint_path_count 1] {
+      dict set slacks $name,[get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+  }
+  return $slacks
+}
+
+# The timer keeps each pin's worst slack over every scene. That marks out the
+# band of the check with the lowest floor on each side, so those checks are
+# read from the slack at each net's driver, and the others from their paths.
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [sta::db_to_sta_pin $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [sta::db_to_sta_pin $bterm]
+    }
+  }
+  return ""
+}
+
+proc path_band_nets {} {
+  set nets {}
+  foreach {name scene side} $::checks {
+    set floor [lindex [dict get $::floors $name] 0]
+    if {$floor <= [dict get $::lowest_floor $side]} {
+      continue
+    }
+    set paths [find_timing_paths -path_delay $side -scenes $scene -slack_max [expr {$floor + $::band}] \
+      -group_path_count 10000000 -endpoint_path_count $::paths_per_endpoint -unique_paths_to_endpoint]
+
+    set per_endpoint {}
+    foreach path $paths {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      dict incr per_endpoint $endpoint
+      if {[dict get $per_endpoint $endpoint] >= $::paths_per_endpoint} {
+        error "Recover: $endpoint has $::paths_per_endpoint paths in the band of $name, raise paths_per_endpoint"
+      }
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          set net [[$::block findBTerm [get_full_name $pin]] getNet]
+        } else {
+          set net [$::block findNet [get_full_name [get_property $pin net]]]
+        }
+        if {$net eq "NULL"} {
+          error "Recover: [get_full_name $pin] of a band path has no net in the database"
+        }
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  return $nets
+}
+
+# Names of the given cells that are on, or load a net of, a path in a band
+proc in_band {insts} {
+  set path_nets [path_band_nets]
+  set found {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set near [dict exists $path_nets [$net getName]]
+      set driver [driver_pin $net]
+      foreach side {max min} {
+        if {$driver ne "" && [get_property $driver slack_$side] < [dict get $::lowest_floor $side] + $::band} {
+          set near 1
+        }
+      }
+      if {$near} {
+        lappend found [$inst getName]
+        break
+      }
+    }
+  }
+  return $found
 }
 
 # ----------------------------------------------------------------------------
@@ -80,93 +236,206 @@ proc count_flavours {} {
   return $counts
 }
 
-set start_slack [worst_setup]
-puts "Recover: before, worst setup slack [format %.1f $start_slack] ps, cells by flavour [count_flavours]"
-if {$start_slack < $slack_floor} {
-  set slack_floor $start_slack
+set floors [check_figures]
+set lowest_floor [dict create max 1e30 min 1e30]
+foreach {name scene side} $checks {
+  dict set lowest_floor $side [expr {min([dict get $lowest_floor $side], [lindex [dict get $floors $name] 0])}]
+}
+set start_violations [electrical_violations]
+set start_endpoints  [band_endpoints]
+puts "Recover: before, cells by flavour [count_flavours], [dict size $start_endpoints] endpoints in the bands,\
+  $start_violations slew, load or fanout violations"
+foreach {name scene side} $checks {
+  lassign [dict get $floors $name] worst total
+  puts [format "Recover: before, %-15s worst %9.3f ps, total negative %9.3f ps" $name $worst $total]
 }
 
 # ----------------------------------------------------------------------------
-# Swap rounds
+# Candidates
 # ----------------------------------------------------------------------------
 
-set kept {}
-set round 0
-while {1} {
-  incr round
+set candidates {}
+set skipped [dict create clock 0 band 0 fixed 0 twin 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || ![string match *_ASAP7_75t_L [$master getName]]} {
+    continue
+  }
+  set twin [$db findMaster [regsub {_L$} [$master getName] _R]]
+  if {$twin eq "NULL" || ![dict exists $typical_leakage [$master getName]]
+      || ![dict exists $typical_leakage [$twin getName]]} {
+    dict incr skipped twin
+    continue
+  }
+  if {[$inst isDoNotTouch]} {
+    dict incr skipped fixed
+    continue
+  }
 
-  set candidates {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || ![string match *_ASAP7_75t_L [$master getName]] || [$inst isDoNotTouch]
-        || [lsearch -exact $kept [$inst getName]] >= 0} {
+  set on_clock 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set twin [twin_master $master L R]
-    if {$twin eq "NULL"} {
-      continue
-    }
-    set slack [output_slack $inst]
-    if {$slack > $swap_margin} {
-      lappend candidates [list $slack $inst $twin $master]
+    if {[$net getSigType] eq "CLOCK" || [get_property [sta::db_to_sta_pin $iterm] is_clock]} {
+      set on_clock 1
     }
   }
-  if {[llength $candidates] == 0} {
-    break
+  if {$on_clock} {
+    dict incr skipped clock
+    continue
   }
 
-  set batch [lrange [lsort -real -decreasing -index 0 $candidates] 0 [expr {$batch_size - 1}]]
-  set swapped {}
-  foreach entry $batch {
-    lassign $entry slack inst twin master
-    if {[$inst swapMaster $twin]} {
-      lappend swapped $entry
-    } else {
-      lappend kept [$inst getName]
+  set saving [expr {[dict get $typical_leakage [$master getName]] - [dict get $typical_leakage [$twin getName]]}]
+  lappend candidates [list $saving $inst $master $twin]
+}
+
+set protected {}
+foreach name [in_band [lmap entry $candidates {lindex $entry 1}]] {
+  dict set protected $name 1
+}
+set candidates [lsort -real -decreasing -index 0 [lmap entry $candidates {
+  if {[dict exists $protected [[lindex $entry 1] getName]]} {
+    continue
+  }
+  set entry
+}]]
+dict set skipped band [dict size $protected]
+puts "Recover: [llength $candidates] candidates; left at LVT: [dict get $skipped band] in a band,\
+  [dict get $skipped clock] on the clock network, [dict get $skipped fixed] dont_touch, [dict get $skipped twin] without a twin or TT leakage"
+
+# ----------------------------------------------------------------------------
+# Swaps
+# ----------------------------------------------------------------------------
+
+set swapped {}
+
+proc floors_kept {} {
+  set figures [check_figures]
+  foreach {name scene side} $::checks {
+    lassign [dict get $::floors $name] worst total
+    lassign [dict get $figures $name] now_worst now_total
+    if {$now_worst < $worst || $now_total < $total} {
+      return 0
     }
   }
-  set batch $swapped
+  dict for {key slack} [band_endpoints] {
+    if {![dict exists $::start_endpoints $key] || $slack < [dict get $::start_endpoints $key]} {
+      return 0
+    }
+  }
+  return [expr {[electrical_violations] <= $::start_violations}]
+}
 
-  # Undo the swaps on paths that fell under the floor, and keep those cells
-  # at LVT from then on
-  set undone 0
-  while {[worst_setup] < $slack_floor} {
-    set failing {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $slack_floor] {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set inst [$block findInst [get_full_name [get_property $pin instance]]]
-        if {$inst ne "NULL"} {
-          lappend failing [$inst getName]
-        }
+proc revert {entry} {
+  lassign $entry saving inst master twin
+  $inst swapMaster $master
+  dict unset ::swapped [$inst getName]
+}
+
+# Takes back to LVT each of the entries that is swapped and lies in a band,
+# until none does, and returns them
+proc settle {entries} {
+  set returned {}
+  while {1} {
+    set live [lmap entry $entries {
+      if {![dict exists $::swapped [[lindex $entry 1] getName]]} {
+        continue
+      }
+      set entry
+    }]
+    set near {}
+    foreach name [in_band [lmap entry $live {lindex $entry 1}]] {
+      dict set near $name 1
+    }
+    if {[dict size $near] == 0} {
+      return $returned
+    }
+    foreach entry $live {
+      if {[dict exists $near [[lindex $entry 1] getName]]} {
+        revert $entry
+        lappend returned $entry
       }
     }
-    set reverted 0
+  }
+}
+
+# Swaps the entries a batch at a time. A batch that leaves a check under its
+# floor, once settled, goes back whole and is tried again in batches a tenth
+# the size. Returns the entries that went back.
+proc swap_batches {entries size {top 1}} {
+  set returned {}
+  for {set first 0} {$first < [llength $entries]} {incr first $size} {
+    set batch [lrange $entries $first [expr {$first + $size - 1}]]
     foreach entry $batch {
-      lassign $entry slack inst twin master
-      if {[lsearch -exact $failing [$inst getName]] >= 0 && [[$inst getMaster] getName] eq [$twin getName]} {
-        $inst swapMaster $master
-        lappend kept [$inst getName]
-        incr reverted
-        incr undone
+      lassign $entry saving inst master twin
+      if {![$inst swapMaster $twin]} {
+        error "Recover: [$inst getName] cannot take [$twin getName]"
+      }
+      dict set ::swapped [$inst getName] $entry
+    }
+    lappend returned {*}[settle $batch]
+
+    if {![floors_kept]} {
+      set left [lmap entry $batch {
+        if {![dict exists $::swapped [[lindex $entry 1] getName]]} {
+          continue
+        }
+        revert $entry
+        set entry
+      }]
+      if {[llength $left] == 1} {
+        lappend returned {*}$left
+      } elseif {[llength $left] > 1} {
+        lappend returned {*}[swap_batches $left [expr {max(1, [llength $left] / 10)}] 0]
       }
     }
-    if {$reverted == 0} {
-      break
+    if {!$top} {
+      continue
     }
+    puts [format "Recover: batches of %d, %d of %d tried, %d swapped in all, %d returned" \
+      $size [expr {min($first + $size, [llength $entries])}] [llength $entries] [dict size $::swapped] [llength $returned]]
   }
-
-  puts "Recover: round $round, [llength $batch] swapped, $undone undone, worst setup [format %.1f [worst_setup]] ps"
+  return $returned
 }
+
+# A swap can move a path beside an earlier one through its slews alone, so
+# every pass ends with all the swapped cells settled. Cells that went back
+# in a large batch may pass in a small one.
+set returned [swap_batches $candidates $batch_size]
+lappend returned {*}[settle [dict values $swapped]]
+set returned [swap_batches [lsort -real -decreasing -index 0 $returned] $retry_size]
+lappend returned {*}[settle [dict values $swapped]]
 
 # ----------------------------------------------------------------------------
 # After
 # ----------------------------------------------------------------------------
 
-set end_slack [worst_setup]
-puts "Recover: after, worst setup slack [format %.1f $end_slack] ps, cells by flavour [count_flavours]"
-if {$end_slack < $slack_floor} {
-  error "Recover: worst setup slack [format %.1f $end_slack] ps is under the floor of $slack_floor ps"
+set saved 0.0
+dict for {name entry} $swapped {
+  set saved [expr {$saved + [lindex $entry 0]}]
+}
+set end_violations [electrical_violations]
+set figures [check_figures]
+puts [format "Recover: after, cells by flavour %s, %d swapped, %d left at LVT, TT leakage %.3f uW less, %d slew, load or fanout violations" \
+  [count_flavours] [dict size $swapped] [llength $returned] [expr {$saved * 1e6}] $end_violations]
+
+set worse {}
+puts [format "Recover: %-15s %12s %12s %12s %12s" check "worst before" "worst after" "TNS before" "TNS after"]
+foreach {name scene side} $checks {
+  lassign [dict get $floors $name] worst total
+  lassign [dict get $figures $name] now_worst now_total
+  puts [format "Recover: %-15s %12.3f %12.3f %12.3f %12.3f" $name $worst $now_worst $total $now_total]
+  if {$now_worst < $worst || $now_total < $total} {
+    lappend worse $name
+  }
+}
+if {$end_violations > $start_violations} {
+  lappend worse electrical
+}
+if {[llength $worse] > 0} {
+  error "Recover: worse after recovery: [join $worse {, }]"
 }
 
 write_db  $build_dir/6_final.odb
