@@ -319,20 +319,21 @@ xcheck: $(XCHECK_NETLIST)
 # before that, and utilization reports the floorplan against its target.
 REPORTS_DIR           := $(BUILD_DIR)/reports
 VT_MIX_LAYOUT         ?= $(firstword $(wildcard $(LAYOUT_DIR)/6_final.def) $(LAYOUT_DIR)/2_place.def)
+VT_MIX_REPORT         ?= $(REPORTS_DIR)/vt_mix.txt
 UTILIZATION_FLOORPLAN ?= $(LAYOUT_DIR)/1_floorplan.def
 UTILIZATION_FINAL     ?= $(LAYOUT_DIR)/6_final.def
 
 .PHONY: vt-mix utilization
 
 vt-mix: $(VT_MIX_LAYOUT)
-	@mkdir -p $(REPORTS_DIR)
-	@rm -f $(REPORTS_DIR)/vt_mix.txt
-	@LAYOUT=$(VT_MIX_LAYOUT) REPORT=$(REPORTS_DIR)/vt_mix.txt \
-	  openroad -no_init -exit scripts/vt_mix.tcl > $(REPORTS_DIR)/vt_mix.log 2>&1; status=$$?; \
-	if [ $$status -eq 0 ] && grep -q '^vt_mix: pass' $(REPORTS_DIR)/vt_mix.log; then \
-	  cat $(REPORTS_DIR)/vt_mix.txt; \
+	@mkdir -p $(dir $(VT_MIX_REPORT))
+	@rm -f $(VT_MIX_REPORT)
+	@LAYOUT=$(VT_MIX_LAYOUT) REPORT=$(VT_MIX_REPORT) \
+	  openroad -no_init -exit scripts/vt_mix.tcl > $(VT_MIX_REPORT:.txt=.log) 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^vt_mix: pass' $(VT_MIX_REPORT:.txt=.log); then \
+	  cat $(VT_MIX_REPORT); \
 	else \
-	  tail -20 $(REPORTS_DIR)/vt_mix.log; echo "vt-mix: FAIL (exit $$status, $(REPORTS_DIR)/vt_mix.log)"; exit 1; \
+	  tail -20 $(VT_MIX_REPORT:.txt=.log); echo "vt-mix: FAIL (exit $$status, $(VT_MIX_REPORT:.txt=.log))"; exit 1; \
 	fi
 
 utilization: $(UTILIZATION_FLOORPLAN) $(UTILIZATION_FINAL)

@@ -17,42 +17,50 @@ set slvt_most    32.0
 set rvt_least    30.0
 
 # ============================================================================
-# Views of both corners
+# Views of the three corners
 # ============================================================================
 
 # Every flavour is read, so that a layout holding one that the flow does
-# not map to still loads. Slow views come from platform.tcl, typical ones
-# are read on top, and each scene names its own libraries.
+# not map to still loads. Slow views come from platform.tcl, typical and
+# fast ones are read on top, and each scene names its own libraries. The
+# memories have one typical view, which every scene shares.
+proc read_corner {lib_dir flavours corner} {
+  set before [lmap library [get_libs *] {get_name $library}]
+  foreach vt $flavours {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  set libraries {}
+  foreach library [get_libs *] {
+    set name [get_name $library]
+    if {[lsearch -exact $before $name] < 0 || [string match fakeram* $name]} {
+      lappend libraries $name
+    }
+  }
+  return $libraries
+}
+
 if {[catch {
   set ::env(VT_LIST) $flavours
   set ::env(CORNER)  SS
   source $repo_dir/flow/platform.tcl
-  set slow_libraries [lmap library [get_libs *] {get_name $library}]
-
-  foreach vt $flavours {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib*]] 0]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
-  }
-  set typical_libraries {}
-  foreach library [get_libs *] {
-    set name [get_name $library]
-    if {[lsearch -exact $slow_libraries $name] < 0 || [string match fakeram* $name]} {
-      lappend typical_libraries $name
-    }
-  }
+  set slow_libraries    [lmap library [get_libs *] {get_name $library}]
+  set typical_libraries [read_corner $lib_dir $flavours TT]
+  set fast_libraries    [read_corner $lib_dir $flavours FF]
 
   set_mode func
   define_scene SS -mode func -liberty $slow_libraries
   define_scene TT -mode func -liberty $typical_libraries
+  define_scene FF -mode func -liberty $fast_libraries
   read_def $layout
 } message]} {
   puts "vt_mix: FAIL reading $layout: $message"
   exit 1
 }
 
-set corners {TT SS}
+set corners {SS TT FF}
 
 # ============================================================================
 # Counts and leakage
@@ -138,23 +146,25 @@ proc microwatts {watts} {
 set lines {}
 lappend lines "layout    [file normalize $layout]"
 lappend lines "counted   standard cells with tie cells and clock gates, without taps, fillers, decaps or memories"
+lappend lines "leakage   Liberty leakage of each cell at the corner, with no activity, in uW"
 lappend lines ""
-lappend lines [format "%-9s %7s %7s %13s %13s" flavour cells share "TT leak uW" "SS leak uW"]
+lappend lines [format "%-9s %7s %7s %12s %12s %12s" flavour cells share SS TT FF]
 foreach flavour [concat $flavours other] {
-  lappend lines [format "%-9s %7d %6.1f%% %13s %13s" $flavour $cells($flavour) [share $cells($flavour) $total] \
-    [microwatts $leakage($flavour,TT)] [microwatts $leakage($flavour,SS)]]
+  lappend lines [format "%-9s %7d %6.1f%% %12s %12s %12s" $flavour $cells($flavour) [share $cells($flavour) $total] \
+    [microwatts $leakage($flavour,SS)] [microwatts $leakage($flavour,TT)] [microwatts $leakage($flavour,FF)]]
 }
-set sum_tt 0.0
-set sum_ss 0.0
-foreach flavour [concat $flavours other] {
-  set sum_tt [expr {$sum_tt + $leakage($flavour,TT)}]
-  set sum_ss [expr {$sum_ss + $leakage($flavour,SS)}]
+foreach corner $corners {
+  set sum($corner) 0.0
+  foreach flavour [concat $flavours other] {
+    set sum($corner) [expr {$sum($corner) + $leakage($flavour,$corner)}]
+  }
 }
-lappend lines [format "%-9s %7d %7s %13s %13s" total $total "" [microwatts $sum_tt] [microwatts $sum_ss]]
+lappend lines [format "%-9s %7d %7s %12s %12s %12s" total $total "" \
+  [microwatts $sum(SS)] [microwatts $sum(TT)] [microwatts $sum(FF)]]
 lappend lines ""
-# The memory views are abstract and typical only, so the SS figure repeats TT
-lappend lines [format "%-9s %7d %7s %13s %13s  (estimate, typical view at both corners)" memories $excluded(macro) "" \
-  [microwatts $leakage(macro,TT)] [microwatts $leakage(macro,SS)]]
+# The memory views are abstract and typical only, so every corner repeats TT
+lappend lines [format "%-9s %7d %7s %12s %12s %12s  (estimate, typical view at every corner)" memories $excluded(macro) "" \
+  [microwatts $leakage(macro,SS)] [microwatts $leakage(macro,TT)] [microwatts $leakage(macro,FF)]]
 lappend lines [format "%-9s %7d" physical $excluded(physical)]
 lappend lines ""
 
