@@ -184,6 +184,16 @@ $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/recover.sha256
 
 $(LAYOUT_DIR)/6_final.def: $(LAYOUT_DIR)/6_final.odb ;
 
+# Sign-off's slack figures on the layouts before and after recovery, each from
+# its own run (signoff run ... --only slack -D layout=5_fill or 6_final)
+RECOVERY_BEFORE ?= $(BUILD_DIR)/signoff/pre_recovery/report.json
+RECOVERY_AFTER  ?= $(BUILD_DIR)/signoff/post_recovery/report.json
+
+.PHONY: recovery-check
+
+recovery-check:
+	python3 scripts/compare_recovery.py $(RECOVERY_BEFORE) $(RECOVERY_AFTER)
+
 # ============================================================================
 # GDS
 # ============================================================================
