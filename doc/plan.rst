@@ -300,7 +300,40 @@ ahead of their sum. The compare across columns is a registered tree.
 ----------------------
 
 Synthesis maps to RVT and LVT cells, with flip-flops, latches and clock
-buffers at RVT, and never to SLVT. After routing, a recovery stage swaps
-every LVT cell whose paths keep 40 ps of setup slack back to RVT (runs record
-004). The specification allows 32% SLVT and requires 30% RVT; the block ends
-with no SLVT and about 90% RVT.
+buffers at RVT, and never to SLVT. The specification allows 32% SLVT and
+requires 30% RVT. The routed block has no SLVT and about 79% RVT, and the
+recovery stage raises that to about 88% (runs record 006).
+
+The specification accepts the block with the Vt mix met and no timing lost
+to recovery. No timing is lost when none of the figures below is worse after
+recovery than before it, each measured by sign-off on the routed block before
+recovery and on the final block, in both modes (func and shift).
+
+.. table:: Figures that recovery must not make worse
+
+   ==================================  ===========
+   Figure                              Corners
+   ==================================  ===========
+   Worst setup slack of the mode       SS
+   Total negative setup slack          SS
+   Worst hold slack of the mode        FF and SS
+   ==================================  ===========
+
+The recovery stage swaps LVT cells for their RVT twins on the routed block.
+The twins share footprint and pins, so the routing stays. At its start the
+stage times the block in the four scenes of both modes, and each of the
+figures above becomes a floor in its own timing. Setup at FF is held as
+well, so that the setup figures at TT and FF stay with SS. Cells on the clock
+network are never swapped. Nor is any cell that is on a path within 15 ps of
+a check's worst slack or loads a net of such a path, and no swap may bring a
+path into that band or take slack from an endpoint in it. For each check the
+band must cover the worst path's slack in sign-off less its slack in the
+stage, less the lowest such difference at any other endpoint near it, so
+that a path kept outside the band stays above sign-off's worst. On the
+routed block that came to about 8 ps in func mode and 12.6 ps for setup in
+shift mode.
+Candidates are swapped in order of their leakage saving at TT, the corner of
+sign-off's power figures. The stage prints each figure before and after and
+stops if any is worse. The recovery check then compares every setup and hold
+figure of both sign-off runs, mode by mode and corner by corner, and fails
+on any loss or on a figure that is missing.
