@@ -23,4 +23,5 @@ the DRC count is the router's. Area counts the cells and the memories.
    003   Sign-off       94c4150  +27.8  0       +12.7  0         0    17,602      List the crossings
    004   Vt recovery    bf25440  +15.0  0       n/a    0         0    17,602      Keep the recovery stage
    005   Sign-off       0aa307e  +17.9  0       +12.7  0         0    17,602      SIGNOFF PASS
+   006   Slack check    eff26a6  +27.8  0       +12.7  n/a       n/a  17,602      Recovery loses no slack
    ====  =============  =======  =====  ======  =====  ========  ===  ==========  =========================
