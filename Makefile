@@ -162,14 +162,14 @@ floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_place.odb
 
 $(LAYOUT_DIR)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
-	$(call update_stamp,$(SYNTH_NETLIST) $(SDC) $(wildcard flow/*.tcl) $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
+	$(call update_stamp,$(SYNTH_NETLIST) $(SDC) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/floorplan.sha256
 	rm -f $@
 	$(LAYOUT_ENV) $(call run_layout,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log)
 
 $(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/1_floorplan.odb FORCE
-	$(call update_stamp,$(LAYOUT_DIR)/1_floorplan.odb $(SDC) flow/place.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
+	$(call update_stamp,$(LAYOUT_DIR)/1_floorplan.odb $(SDC) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
 
 $(LAYOUT_DIR)/2_place.odb: $(LAYOUT_DIR)/place.sha256
 	rm -f $@
@@ -213,12 +213,20 @@ $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/recover.sha256
 
 $(LAYOUT_DIR)/6_final.def: $(LAYOUT_DIR)/6_final.odb ;
 
-# Sign-off's slack figures on the layouts before and after recovery, each from
-# its own run (signoff run ... --only slack -D layout=5_fill or 6_final)
+# Sign-off's slack figures on the layouts before and after recovery: a run of
+# the slack check alone on the routed block, and the whole sign-off run
 RECOVERY_BEFORE ?= $(BUILD_DIR)/signoff/pre_recovery/report.json
-RECOVERY_AFTER  ?= $(BUILD_DIR)/signoff/post_recovery/report.json
+RECOVERY_AFTER  ?= $(BUILD_DIR)/signoff/hobby_ilp/report.json
 
-.PHONY: recovery-check
+.PHONY: recovery-check pre-recovery-slack
+
+# Sign-off's slack check alone on the routed block before recovery
+pre-recovery-slack: $(LAYOUT_DIR)/5_fill.def
+	signoff run $(SIGNOFF_CONFIG) --only slack -D layout=5_fill -j $(SIGNOFF_JOBS) \
+	  --out $(dir $(RECOVERY_BEFORE)) > $(BUILD_DIR)/pre_recovery_slack.log 2>&1; status=$$?; \
+	tail -5 $(BUILD_DIR)/pre_recovery_slack.log; \
+	[ $$status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' $(BUILD_DIR)/pre_recovery_slack.log \
+	  && grep -q '^PASS  slack' $(BUILD_DIR)/pre_recovery_slack.log
 
 recovery-check:
 	python3 scripts/compare_recovery.py $(RECOVERY_BEFORE) $(RECOVERY_AFTER)
@@ -455,7 +463,7 @@ utilization: $(UTILIZATION_FLOORPLAN) $(UTILIZATION_FINAL)
 SIGNOFF_CONFIG := signoff/hobby_ilp.toml
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_ARGS   ?=
-SIGNOFF_STEPS  := signoff-run check-views scan-sim xcheck vt-mix utilization
+SIGNOFF_STEPS  := signoff-run pre-recovery-slack recovery-check check-views scan-sim xcheck vt-mix utilization
 
 .PHONY: signoff signoff-run
 
