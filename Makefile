@@ -238,9 +238,12 @@ $(VIEWS_DIR)/hobby_ilp_%.lib: $(VIEWS_DIR)/hobby_ilp.spef
 # Scan shift simulation
 # ============================================================================
 
-# The placed netlist shifts a random pattern through every chain. The kit
-# has cell models for its RVT cells only, so the LVT models are made from
-# them by renaming, which is sound because the two differ in timing alone.
+# Each netlist shifts a random pattern through every chain: the placed one
+# (scan-sim) and the final one, with its clock trees, hold buffers and
+# threshold swaps (scan-sim-final). Both are written without taps, fillers
+# and decaps. The kit has cell models for its RVT cells only, so the LVT
+# models are made from them by renaming, which is sound because the two
+# differ in timing alone.
 SCAN_SIM_DIR   := $(BUILD_DIR)/scan_sim
 SCAN_LAYOUT    ?= $(LAYOUT_DIR)/2_place.odb
 SCAN_CHAINS    ?= $(LAYOUT_DIR)/scan_chains.txt
@@ -250,48 +253,71 @@ CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS    := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
 SCAN_MODELS    := $(CELL_MODEL_DIR)/empty.v $(wildcard sim/fakeram*.sv)
 
-.PHONY: scan-sim
+# The clock-tree stage writes a chain file of its own when it reorders the
+# chains. It is looked up when make starts, which for sign-off is after the
+# layout is built, because every sign-off step runs in a make of its own.
+FINAL_LAYOUT      := $(LAYOUT_DIR)/6_final.odb
+FINAL_NETLIST     := $(SCAN_SIM_DIR)/hobby_ilp_final.v
+SCAN_CHAINS_FINAL ?= $(firstword $(wildcard $(LAYOUT_DIR)/3_scan_chains.txt) $(LAYOUT_DIR)/scan_chains.txt)
+
+.PHONY: scan-sim scan-sim-final
 
 $(SCAN_SIM_DIR)/hobby_ilp_placed.v: $(SCAN_LAYOUT) scripts/scan_shift_sim.tcl
 	@mkdir -p $(@D)
 	LAYOUT=$(SCAN_LAYOUT) SCAN_NETLIST=$@ VT_LIST="$(LAYOUT_VT)" \
 	  $(call run_layout,scripts/scan_shift_sim.tcl,$(SCAN_SIM_DIR)/netlist.log)
 
-scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
+$(FINAL_NETLIST): $(FINAL_LAYOUT) scripts/scan_shift_sim.tcl
+	@mkdir -p $(@D)
+	LAYOUT=$(FINAL_LAYOUT) SCAN_NETLIST=$@ VT_LIST="$(LAYOUT_VT)" \
+	  $(call run_layout,scripts/scan_shift_sim.tcl,$(SCAN_SIM_DIR)/netlist_final.log)
+
+# Arguments: netlist, chain file, run name
+define scan_shift
 	@mkdir -p $(SCAN_SIM_DIR)/lvt
 	@test -n "$(CELL_MODELS)" || { echo "scan-sim: no cell models in $(CELL_MODEL_DIR)"; exit 1; }
 	@for model in $(CELL_MODELS); do \
 	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(SCAN_SIM_DIR)/lvt/$$(basename $$model | sed 's/_RVT_/_LVT_/'); \
 	done
-	@printf '%s\n' $(CELL_MODELS) $(SCAN_SIM_DIR)/lvt/*.v $(SCAN_MODELS) $(SCAN_NETLIST) \
-	  scripts/scan_shift_sim.sv > $(SCAN_SIM_DIR)/files.f
+	@printf '%s\n' $(CELL_MODELS) $(SCAN_SIM_DIR)/lvt/*.v $(SCAN_MODELS) $(1) \
+	  scripts/scan_shift_sim.sv > $(SCAN_SIM_DIR)/files_$(3).f
 	@plusargs=$$(awk '$$2 ~ /^[0-9]+$$/ { count[$$1]++ } \
-	  END { for (chain in count) printf "+length%d=%d ", chain, count[chain] }' $(SCAN_CHAINS)); \
-	log=$(SCAN_SIM_DIR)/scan_shift.log; \
-	if $(call run_gate_simulation,scan_shift_tb,-f $(SCAN_SIM_DIR)/files.f,$$plusargs +seed=$(SCAN_SEED),$$log); \
+	  END { for (chain in count) printf "+length%d=%d ", chain, count[chain] }' $(2)); \
+	log=$(SCAN_SIM_DIR)/scan_shift_$(3).log; \
+	if $(call run_gate_simulation,scan_shift_tb,-f $(SCAN_SIM_DIR)/files_$(3).f,$$plusargs +seed=$(SCAN_SEED),$$log); \
 	  then status=0; else status=$$?; fi; \
 	grep '^scan chain' $$log || tail -20 $$log; \
 	if [ $$status -eq 0 ] && [ "$$(grep -c '^scan chain [0-9]* .*: pass' $$log)" -eq 16 ] \
 	   && grep -qx 'SCAN PASS' $$log; then \
-	  echo "scan-sim: pass"; \
+	  echo "scan-sim: pass ($(1), chains from $(2))"; \
 	else \
 	  echo "scan-sim: FAIL (exit $$status, $$log)"; exit 1; \
 	fi
+endef
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_CHAINS),placed)
+
+scan-sim-final: $(FINAL_NETLIST) $(SCAN_CHAINS_FINAL)
+	$(call scan_shift,$(FINAL_NETLIST),$(SCAN_CHAINS_FINAL),final)
 
 # ============================================================================
 # X check of the netlist
 # ============================================================================
 
-# The synthesized netlist starts from X, runs both resets for their minimum
-# length with every input idle, and must hold every control output known.
-# Cell models are made for each flavour as scan-sim makes them.
+# A netlist starts from X, runs both resets for their minimum length with
+# every input idle, and must hold every control output known: the
+# synthesized one (xcheck) and the final one of scan-sim-final
+# (xcheck-final). Cell models are made for each flavour as scan-sim makes
+# them.
 XCHECK_DIR     := $(BUILD_DIR)/xcheck
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 XCHECK_MODELS  := $(CELL_MODEL_DIR)/empty.v $(wildcard sim/fakeram*.sv)
 
-.PHONY: xcheck
+.PHONY: xcheck xcheck-final
 
-xcheck: $(XCHECK_NETLIST)
+# Arguments: netlist, run name
+define xcheck_run
 	@mkdir -p $(XCHECK_DIR)/lvt $(XCHECK_DIR)/slvt
 	@test -n "$(CELL_MODELS)" || { echo "xcheck: no cell models in $(CELL_MODEL_DIR)"; exit 1; }
 	@for model in $(CELL_MODELS); do \
@@ -300,16 +326,23 @@ xcheck: $(XCHECK_NETLIST)
 	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(XCHECK_DIR)/slvt/$$(echo $$name | sed 's/_RVT_/_SLVT_/'); \
 	done
 	@printf '%s\n' $(CELL_MODELS) $(XCHECK_DIR)/lvt/*.v $(XCHECK_DIR)/slvt/*.v $(XCHECK_MODELS) \
-	  $(XCHECK_NETLIST) scripts/xcheck.sv > $(XCHECK_DIR)/files.f
-	@log=$(XCHECK_DIR)/xcheck.log; \
-	if $(call run_gate_simulation,xcheck_tb,-f $(XCHECK_DIR)/files.f,,$$log); \
+	  $(1) scripts/xcheck.sv > $(XCHECK_DIR)/files_$(2).f
+	@log=$(XCHECK_DIR)/xcheck_$(2).log; \
+	if $(call run_gate_simulation,xcheck_tb,-f $(XCHECK_DIR)/files_$(2).f,,$$log); \
 	  then status=0; else status=$$?; fi; \
 	grep '^xcheck:' $$log || tail -20 $$log; \
 	if [ $$status -eq 0 ] && grep -qx 'XCHECK PASS' $$log && ! grep -q 'XCHECK FAIL' $$log; then \
-	  echo "xcheck: pass ($(XCHECK_NETLIST))"; \
+	  echo "xcheck: pass ($(1))"; \
 	else \
 	  echo "xcheck: FAIL (exit $$status, $$log)"; exit 1; \
 	fi
+endef
+
+xcheck: $(XCHECK_NETLIST)
+	$(call xcheck_run,$(XCHECK_NETLIST),synth)
+
+xcheck-final: $(FINAL_NETLIST)
+	$(call xcheck_run,$(FINAL_NETLIST),final)
 
 # ============================================================================
 # Threshold mix, leakage and utilization
@@ -317,6 +350,7 @@ xcheck: $(XCHECK_NETLIST)
 
 # Both read the final layout once it stands. vt-mix takes the placement
 # before that, and utilization reports the floorplan against its target.
+# Sign-off names the final layout for both, so that a missing one fails.
 REPORTS_DIR           := $(BUILD_DIR)/reports
 VT_MIX_LAYOUT         ?= $(firstword $(wildcard $(LAYOUT_DIR)/6_final.def) $(LAYOUT_DIR)/2_place.def)
 UTILIZATION_FLOORPLAN ?= $(LAYOUT_DIR)/1_floorplan.def

@@ -74,7 +74,8 @@ module scan_shift_tb;
   // Shift and compare
   // The output is sampled on the falling edge, so it shows the state after
   // the rising edge just gone, and the next input bit is set up there. Each
-  // flop inverts, and the lockup latch neither inverts nor adds a cycle.
+  // flop inverts. The lockup latch, and the hold buffers and inverter pairs
+  // between flops of the final netlist, neither invert nor add a cycle.
   task automatic shift_and_compare(input string label);
     bit          pattern [CHAINS][];
     int unsigned checked [CHAINS];
