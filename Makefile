@@ -385,21 +385,24 @@ utilization: $(UTILIZATION_FLOORPLAN) $(UTILIZATION_FINAL)
 # Sign-off
 # ============================================================================
 
-# The layout and its views are built first. The sign-off command then runs
-# once, and the project's own checks after it, each leaving one line in the
-# summary. Only SIGNOFF PASS counts as a pass.
+# The layout, its views and the final netlist are built first, because the
+# faults of the sign-off command damage copies of the netlist. The sign-off
+# command then runs once, and the project's own checks after it on the final
+# layout and netlist, each leaving one line in the summary. Only SIGNOFF
+# PASS counts as a pass.
 SIGNOFF_CONFIG := signoff/hobby_ilp.toml
 SIGNOFF_JOBS   ?= 8
-SIGNOFF_STEPS  := signoff-run scan-sim xcheck vt-mix utilization
+SIGNOFF_STEPS  := signoff-run scan-sim-final xcheck-final layout-check-final vt-mix utilization
+SIGNOFF_VARS   := VT_MIX_LAYOUT=$(LAYOUT_DIR)/6_final.def UTILIZATION_FINAL=$(LAYOUT_DIR)/6_final.def
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-run layout-check-final
 
-signoff: finish views
+signoff: finish views $(FINAL_NETLIST)
 	@mkdir -p $(REPORTS_DIR)
 	@rm -f $(REPORTS_DIR)/signoff_command.log
 	@: > $(REPORTS_DIR)/signoff_summary.txt
 	@for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step > $(REPORTS_DIR)/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_VARS) > $(REPORTS_DIR)/$$step.log 2>&1; then \
 	    echo "signoff pass $$step" | tee -a $(REPORTS_DIR)/signoff_summary.txt; \
 	  else \
 	    tail -30 $(REPORTS_DIR)/$$step.log; \
@@ -415,6 +418,13 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(REPORTS_DIR)/signoff_command.log 2>&1; status=$$?; \
 	tail -40 $(REPORTS_DIR)/signoff_command.log; \
 	[ $$status -eq 0 ] && tail -n 1 $(REPORTS_DIR)/signoff_command.log | grep -Eq '^SIGNOFF PASS( |$$)'
+
+# The floorplan rules and the chain trace on the final layout. A routed
+# layout has no layer file, so the placement's is named, and the routed
+# wires are held to it.
+layout-check-final: $(LAYOUT_DIR)/6_final.def
+	LAYOUT=$(LAYOUT_DIR)/6_final.def LAYER_FILE=$(LAYOUT_DIR)/2_place.layers \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
 
 # ============================================================================
 # Continuous integration

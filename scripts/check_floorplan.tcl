@@ -41,7 +41,9 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$repo
 set layout    [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$build_dir/2_place.def"}]
 set layout_dir [file dirname $layout]
 set floorplan [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$layout_dir/1_floorplan.def"}]
-set layer_file "[file rootname $layout].layers"
+# A routed layout has no layer file of its own, so it can name the one that
+# the router was set up from
+set layer_file [expr {[info exists ::env(LAYER_FILE)] ? $::env(LAYER_FILE) : "[file rootname $layout].layers"}]
 
 set failures 0
 proc fail {item detail} {
@@ -353,17 +355,24 @@ if {[file extension $layout] eq ".odb"} {
   set source [file tail $layer_file]
 }
 
+# The decoder's layer changes at a path, a junction or a via, and a via
+# leaves it on the layer that it reaches
 set high_shapes 0
+set decoder [odb::dbWireDecoder]
+set layer_opcodes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal_layer} {
-        incr high_shapes
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $layer_opcodes && [[$decoder getLayer] getRoutingLevel] > $top_signal_layer} {
+      incr high_shapes
     }
   }
 }
