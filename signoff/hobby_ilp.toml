@@ -166,3 +166,60 @@ reason = "status command payload, held while the request is high and used by the
 scheme = "qualified"
 from   = ["u_apb_regs.status_snapshot", "u_kernel_ram.capture_q"]
 reason = "status snapshot and kernel read word, held by the core while its acknowledge is high and captured by pclk only once it sees the synchronized acknowledge"
+
+# ============================================================================
+# Faults of the project's own checks
+# ============================================================================
+
+# Each damages a built file of the final layout or netlist in the copy. Its
+# command runs the check through make with that file taken as it stands
+# (make -o), so that nothing before it is rebuilt in the copy.
+[[fault]]
+name    = "scan_chain_cut_final"
+build   = "python3 tests/cases/faults/netlist_fault.py cut-chain build/scan_sim/hobby_ilp_final.v"
+command = "make -o build/scan_sim/hobby_ilp_final.v scan-sim-final"
+says    = "in phase: FAIL"
+needs   = ["build/scan_sim/hobby_ilp_final.v", "build/pnr/scan_chains.txt"]
+
+[[fault]]
+name    = "result_slot_reset_dropped_final"
+build   = "python3 tests/cases/faults/netlist_fault.py drop-reset build/scan_sim/hobby_ilp_final.v 'u_result.open_q[0]'"
+command = "make -o build/scan_sim/hobby_ilp_final.v xcheck-final"
+says    = "xcheck: res_valid is x"
+needs   = ["build/scan_sim/hobby_ilp_final.v"]
+
+[[fault]]
+name    = "slvt_swap_final"
+build   = "python3 tests/cases/faults/def_fault.py slvt build/pnr/6_final.def"
+command = "make -o build/pnr/6_final.def vt-mix VT_MIX_LAYOUT=build/pnr/6_final.def"
+says    = "FAIL SLVT share"
+needs   = ["build/pnr/6_final.def"]
+release = true
+
+[[fault]]
+name    = "memory_dropped_final"
+build   = "python3 tests/cases/faults/def_fault.py drop-memory build/pnr/6_final.def u_kernel_ram.g_128x64.u_macro"
+command = "make -o build/pnr/6_final.def utilization UTILIZATION_FINAL=build/pnr/6_final.def"
+says    = "9 memories expected"
+needs   = ["build/pnr/1_floorplan.def", "build/pnr/6_final.def"]
+
+[[fault]]
+name    = "pin_moved_final"
+build   = "python3 tests/cases/faults/def_fault.py move-pin build/pnr/6_final.def res_valid"
+command = "make -o build/pnr/6_final.def layout-check-final"
+says    = "FAIL pins: 1 wrong: res_valid"
+needs   = ["build/pnr/1_floorplan.def", "build/pnr/6_final.def"]
+
+[[fault]]
+name    = "wire_lifted_final"
+build   = "python3 tests/cases/faults/def_fault.py lift-wire build/pnr/6_final.def"
+command = "make -o build/pnr/6_final.def layout-check-final"
+says    = "FAIL routing_layers"
+needs   = ["build/pnr/1_floorplan.def", "build/pnr/6_final.def"]
+
+[[fault]]
+name    = "scan_chain_cut_layout_final"
+build   = "python3 tests/cases/faults/def_fault.py cut-chain build/pnr/6_final.def"
+command = "make -o build/pnr/6_final.def layout-check-final"
+says    = "does not reach scan_out"
+needs   = ["build/pnr/1_floorplan.def", "build/pnr/6_final.def"]
