@@ -179,7 +179,7 @@ name    = "scan_chain_cut_final"
 build   = "python3 tests/cases/faults/netlist_fault.py cut-chain build/scan_sim/hobby_ilp_final.v"
 command = "make -o build/scan_sim/hobby_ilp_final.v scan-sim-final"
 says    = "in phase: FAIL"
-needs   = ["build/scan_sim/hobby_ilp_final.v", "build/pnr/scan_chains.txt"]
+needs   = ["build/scan_sim/hobby_ilp_final.v", "build/pnr/3_scan_chains.txt"]
 
 [[fault]]
 name    = "result_slot_reset_dropped_final"
@@ -223,3 +223,10 @@ build   = "python3 tests/cases/faults/def_fault.py cut-chain build/pnr/6_final.d
 command = "make -o build/pnr/6_final.def layout-check-final"
 says    = "does not reach scan_out"
 needs   = ["build/pnr/1_floorplan.def", "build/pnr/6_final.def"]
+
+[[fault]]
+name    = "views_lef_pin_moved"
+build   = "python3 tests/cases/faults/move_lef_pin.py build/views/hobby_ilp.lef"
+command = "make check-views CHECK_VIEWS_ONLY=abstract"
+says    = "check-views: FAIL"
+needs   = ["build/pnr/6_final.def", "build/views/hobby_ilp.lef"]
