@@ -32,7 +32,6 @@ GDS_OVERHANG_UM  = 0.05
 FLAT_SLACK_PS    = 5.0
 ARC_PS           = 15.0
 CLOCK_FLAT_PS    = 5.0
-CLOCK_LIBERTY_PS = 10.0
 
 SDC_COMMANDS = {
     "current_design", "create_clock", "create_generated_clock", "set_clock_uncertainty",
@@ -895,7 +894,9 @@ def check_clocks(report, context):
     table = report.table(
         "Clock insertion delay",
         "Insertion delay runs from the clock pin to the registers, midway between early and late arrival. "
-        "Liberty gives the earliest and latest register; the netlist and SPEF give the mean over the registers, "
+        "Liberty gives the earliest and latest clock pin, memories included, and sign-off's mean over the "
+        "registers must lie between them. The memories are clocked ahead of the registers on purpose, so the "
+        "middle of that range is shown but not judged. The netlist and SPEF give the mean over the registers, "
         "as sign-off's clock arrival figures do. Both include the port's driving cell.",
         ["Clock", "Corner", "Liberty min - max (ps)", "Liberty mid (ps)", "Netlist and SPEF (ps)",
          "Sign-off (ps)", "Limit (ps)"])
@@ -922,10 +923,9 @@ def check_clocks(report, context):
             high = late + interpolate(*tables["max_clock_tree_path"], slew_late)
             middle = (low + high) / 2
             flat = context["flat"][corner]["arrival"][clock]
-            passed = (low <= signoff <= high and abs(middle - signoff) <= CLOCK_LIBERTY_PS
-                      and abs(flat - signoff) <= CLOCK_FLAT_PS)
+            passed = low <= signoff <= high and abs(flat - signoff) <= CLOCK_FLAT_PS
             report.row(table, [clock, corner, f"{low:.1f} - {high:.1f}", number(middle), number(flat),
-                               number(signoff), f"{CLOCK_LIBERTY_PS:g} (Liberty mid), {CLOCK_FLAT_PS:g} (netlist)"],
+                               number(signoff), f"within min - max, {CLOCK_FLAT_PS:g} (netlist)"],
                        passed)
 
 
