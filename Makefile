@@ -429,6 +429,20 @@ hold-census: $(CENSUS_LAYOUT)
 	  | tee $(CENSUS_DIR)/correlation.txt
 
 # ============================================================================
+# Layout picture
+# ============================================================================
+
+# The final layout with its units coloured, for the README
+LAYOUT_IMAGE ?= doc/images/layout.png
+
+.PHONY: layout-image
+
+layout-image: $(LAYOUT_DIR)/6_final.def
+	python3 scripts/layout_image.py --def $(LAYOUT_DIR)/6_final.def --out $(LAYOUT_IMAGE) --width 1000 \
+	  --lef $(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef) \
+	  $(foreach memory,fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(memory).lef)
+
+# ============================================================================
 # Paths by group
 # ============================================================================
 
