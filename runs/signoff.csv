@@ -2,16 +2,16 @@ name,figure,value
 hobby_ilp,bench_block_interval_cycles,576
 hobby_ilp,bench_cycles,9082
 hobby_ilp,bench_result_latency_cycles,1280
-hobby_ilp,cell_area_um2,8227.29
+hobby_ilp,cell_area_um2,7981.88
 hobby_ilp,core_area_um2,31797.4
 hobby_ilp,die_area_um2,31797.4
 hobby_ilp,excepted_endpoints,568
 hobby_ilp,exceptions,14
-hobby_ilp,hold_slack_ns,0.012713
+hobby_ilp,hold_slack_ns,0.011542
 hobby_ilp,max_delays_ns,0.889
 hobby_ilp,period_ns,0.889
-hobby_ilp,power_mw,87.5815
-hobby_ilp,setup_slack_ns,0.01786
+hobby_ilp,power_mw,87.3464
+hobby_ilp,setup_slack_ns,0.025725
 hobby_ilp,synth_cells,40567
 hobby_ilp,timed_endpoints,47162
-hobby_ilp,wire_length_um,397654
+hobby_ilp,wire_length_um,387206
