@@ -15,14 +15,14 @@ total negative slack from before recovery. It keeps every swap away from the
 paths within 15 ps of each worst, and takes back any swap that moves a path
 in that band.
 
-This draft was measured on the current layout. The routed block is the one
-made by the flow of commit 8933552 (``5_fill``), and recovery ran on it with
-the stage of commit eff26a6. Two runs of the stage wrote the same
-``6_final.def`` (SHA-256 623eb5ca...). The closing layout of the milestone
-will differ, and these figures will be renewed on it.
+The stage was developed on the routed block of the flow of commit 8933552
+(``5_fill``), whose recovery by the stage of commit eff26a6 is given in
+sections 1 to 5. Section 6 gives the same figures on the closing layout,
+built at commit 1fe94f4 with the hold fixes of runs record 006 (runs record
+008). The README's targets take the closing layout's figures.
 
-6.1 Band
---------
+1 Band
+======
 
 The band was set from the slack of every endpoint, read from the stage's own
 timing and from the reports of sign-off's slack check, on the routed block
@@ -52,8 +52,8 @@ largest need. After recovery, the lowest sign-off slack of an endpoint
 outside the band was 10.9 ps above sign-off's worst for setup at SS, 14.9 ps
 for setup at FF, 10.4 ps for hold at FF and 12.7 ps for hold at SS.
 
-6.2 Stage
----------
+2 Stage
+=======
 
 The stage times the block in the four scenes (SS and FF of func, SS_shift
 and FF_shift of shift). Of the 10,451 LVT cells that it may swap, 863 are on
@@ -89,8 +89,8 @@ The stage's own figures before and after are given below, in ps.
    Hold, shift, SS_shift       34.153     34.153     0           0
    ==========================  =========  =========  ==========  ==========
 
-6.3 Vt mix and leakage
-----------------------
+3 Vt mix and leakage
+====================
 
 The Vt mix script was run on ``5_fill.def`` and ``6_final.def``, and on the
 layout of record 005 for comparison. It counts standard cells with tie cells
@@ -121,8 +121,8 @@ saving at 5.5 uW, and the Vt mix script reads 3.2 uW with the timer's state
 leakage. The 266 LVT tie cells are not swapped, since their twins save less
 than 0.5 pW each.
 
-6.4 Sign-off
-------------
+4 Sign-off
+==========
 
 Sign-off's slack check ran on each layout with ``--only slack -j 4`` (version
 1.6d), into ``build/signoff/pre_recovery`` with ``-D layout=5_fill`` (4.7
@@ -151,8 +151,8 @@ worst of each mode is in the figures above. Setup to the output ports lost
 slack in every mode and corner, most at SS in func mode (197.0 ps to
 154.6 ps), and hold to the output ports was unchanged.
 
-6.5 Checks seen to fail
------------------------
+5 Checks seen to fail
+=====================
 
 ``tests/cases/faults/lower_hold_slack.py`` lowered the func FF hold figure of a
 copy of the second report by 1 ps, and the recovery check failed on it:
@@ -168,15 +168,67 @@ project, swapped one RVT cell of the worst FF hold path to LVT and ran no
 other swap. The stage then stopped with "worse after recovery" on the four
 hold checks (12.254 ps to 8.947 ps at FF) and wrote no layout.
 
-6.6 Not checked
----------------
+6 Closing layout
+================
 
-No whole sign-off run was made on the new layout, so DRC, LVS, power, drop,
-the electrical checks and the record figures of ``runs/signoff.csv`` are not
-renewed, and the GDS was not rebuilt. Slew, load and fanout were checked only
-by the stage's own count, which stayed at zero. The recovery check needs both
-sign-off reports in the build, and no entry for it is in the sign-off
-configuration's fault list yet. Changing the stage also changes the
-floorplan stamp, which hashes every layout script, so a plain
-``make recover`` rebuilds the layout from the floorplan. This run used
-``make recover -o build/pnr/5_fill.odb`` to keep the routed block.
+The closing run (runs record 008) rebuilt the block and ran the stage on
+its routed block. The stage's log gave:
+
+.. code-block:: text
+
+   Recover: 8861 candidates; left at LVT: 910 in a band, 0 on the clock network, 0 dont_touch, 0 without a twin or TT leakage
+   Recover: after, cells by flavour R 42026 L 5658 SL 0, 4113 swapped, 4748 left at LVT, TT leakage 4.657 uW less, 0 slew, load or fanout violations
+   Recover: setup_func_SS         21.508       21.513        0.000        0.000
+   Recover: hold_func_FF          11.652       11.652        0.000        0.000
+
+The Vt mix script was run on the closing run's ``5_fill.def`` and
+``6_final.def`` (``make vt-mix`` with ``VT_MIX_LAYOUT``). The memory figure
+rests on the abstract, typical-only views and is an estimate.
+
+.. table:: Vt mix and leakage before and after recovery, closing layout
+
+   ======================  =========  =========  ============
+   Figure                  Before     After      Limit
+   ======================  =========  =========  ============
+   RVT cells               37,913     42,026
+   LVT cells               10,037     5,924
+   SLVT cells              0          0
+   RVT share               79.1%      87.6%      30% at least
+   SLVT share              0.0%       0.0%       32% at most
+   Cell leakage at SS      142.6 uW   117.1 uW
+   Cell leakage at TT      12.47 uW   9.71 uW
+   Cell leakage at FF      7.65 uW    6.24 uW
+   Memories (estimate)     1,160 uW   1,160 uW
+   ======================  =========  =========  ============
+
+Recovery saves 22% of the cells' leakage at TT on this layout. Sign-off's
+slack check ran on ``5_fill`` (``make pre-recovery-slack``) and the whole
+sign-off run on ``6_final``, and ``make recovery-check`` passed on the two
+reports. TNS is zero wherever the worst slack is not negative.
+
+.. table:: Sign-off worst slack before and after recovery, closing layout, in ps
+
+   ================  ========  ========  ========  ========
+   Figure            func      func      shift     shift
+                     before    after     before    after
+   ================  ========  ========  ========  ========
+   Setup, SS         25.717    25.725    4874.008  4874.008
+   Setup, TT         196.52    196.52    4904.83   4904.83
+   Setup, FF         281.35    281.35    4922.95   4922.95
+   TNS, SS           0         0         0         0
+   Hold, SS          35.75     35.75     35.75     35.75
+   Hold, TT          20.80     20.80     20.80     20.80
+   Hold, FF          11.542    11.542    11.542    11.542
+   ================  ========  ========  ========  ========
+
+7 Not checked
+=============
+
+Sections 1 to 5 had no whole sign-off run on their layout. The closing
+layout of section 6 had one (runs record 008). The band of 15 ps was derived
+on the earlier layouts and not again on the closing one. The recovery check
+has no entry in the sign-off configuration's fault list, because it reads
+two sign-off reports that a sign-off run in a copy of the project would not
+have. It was seen to fail as section 5 gives. The floorplan stamp now hashes
+only the scripts of the floorplan stage, so ``make recover`` no longer
+rebuilds the layout from the floorplan.

@@ -25,4 +25,5 @@ the DRC count is the router's. Area counts the cells and the memories.
    005   Sign-off       0aa307e  +17.9  0       +12.7  0         0    17,602      SIGNOFF PASS
    006   Slack, clocks  e492dd9  +20.4  0       +11.5  0         0    17,225      Hold at its cause
    007   Slack check    eff26a6  +27.8  0       +12.7  n/a       n/a  17,602      Recovery loses no slack
+   008   Sign-off       1fe94f4  +25.7  0       +11.5  0         0    17,225      Closing run, SIGNOFF PASS
    ====  =============  =======  =====  ======  =====  ========  ===  ==========  =========================
