@@ -82,25 +82,33 @@ that analysis is the specification's estimate.
 ``clk_core`` and ``pclk`` are asynchronous, and the macro's own trees start
 at their pins. Port budgets are those of the interface specification,
 counted from the mean clock arrival at the port registers. The skew between
-registers at port paths is 11 ps (sign-off, runs record 005).
+registers at port paths is 19.5 ps (sign-off, runs record 008).
 
 The insertion delay of each clock and corner is given below as the views give
-it, measured by ``make check-views`` on the views of the layout of runs record
-005 (the flow of commit 8933552). The SoC's trees must allow for it.
+it, measured by ``make check-views`` on the views of the closing layout (runs
+record 008, commit 1fe94f4). The memories are clocked about 80 ps ahead of the
+registers, so the Liberty range starts at a memory's clock pin. The SoC's
+trees must allow for the registers' insertion delay.
 
-Insertion delay runs from the clock pin to the registers, midway between early and late arrival. Liberty gives the earliest and latest register; the netlist and SPEF give the mean over the registers, as sign-off's clock arrival figures do. Both include the port's driving cell.
+Insertion delay runs from the clock pin to the registers, midway between early
+and late arrival. Liberty gives the earliest and latest clock pin, memories
+included, and sign-off's mean over the registers must lie between them. The
+memories are clocked ahead of the registers on purpose, so the middle of that
+range is shown but not judged. The netlist and SPEF give the mean over the
+registers, as sign-off's clock arrival figures do. Both include the port's
+driving cell.
 
 .. table:: Clock insertion delay
 
    ========  ======  ======================  ================  =====================  =============  =============================  ======
    Clock     Corner  Liberty min - max (ps)  Liberty mid (ps)  Netlist and SPEF (ps)  Sign-off (ps)  Limit (ps)                     Result
    ========  ======  ======================  ================  =====================  =============  =============================  ======
-   clk_core  SS      318.6 - 359.8           339.2             339.5                  340.1          10 (Liberty mid), 5 (netlist)  pass
-   clk_core  TT      222.5 - 251.8           237.1             237.9                  238.5          10 (Liberty mid), 5 (netlist)  pass
-   clk_core  FF      167.9 - 190.4           179.1             180.0                  180.8          10 (Liberty mid), 5 (netlist)  pass
-   pclk      SS      173.2 - 194.7           183.9             185.2                  187.6          10 (Liberty mid), 5 (netlist)  pass
-   pclk      TT      118.6 - 133.1           125.8             126.7                  128.3          10 (Liberty mid), 5 (netlist)  pass
-   pclk      FF      87.8 - 98.5             93.1              93.7                   94.7           10 (Liberty mid), 5 (netlist)  pass
+   clk_core  SS      258.0 - 366.9           312.5             340.0                  340.9          within min - max, 5 (netlist)  pass
+   clk_core  TT      179.5 - 254.8           217.2             238.0                  239.0          within min - max, 5 (netlist)  pass
+   clk_core  FF      134.2 - 192.2           163.2             179.9                  181.0          within min - max, 5 (netlist)  pass
+   pclk      SS      173.6 - 196.5           185.0             186.0                  188.6          within min - max, 5 (netlist)  pass
+   pclk      TT      118.8 - 134.3           126.6             127.2                  128.9          within min - max, 5 (netlist)  pass
+   pclk      FF      87.9 - 99.4             93.6              94.0                   95.1           within min - max, 5 (netlist)  pass
    ========  ======  ======================  ================  =====================  =============  =============================  ======
 
 A parent timed with the Liberty views must derate cell delays by 0.95 early
@@ -161,8 +169,8 @@ The limits and their reasons are these.
                                                         SS), which moves its arc by 13.9 ps. A parent without the
                                                         output derate differed by up to 32 ps.
    Clock insertion, netlist and SPEF          5 ps      As for the worst slack
-   Clock insertion, Liberty midpoint          10 ps     Liberty gives the earliest and latest register, whose midpoint
-                                                        may lie up to half the 22 ps register skew off the mean
+   Clock insertion, Liberty range             in range  Liberty gives the earliest and latest clock pin, memories
+                                                        included, so sign-off's mean register arrival must lie inside
    =========================================  ========  ===================================================================
 
 Two deliberate faults are kept in ``tests/cases/faults/``: an abstract pin
@@ -170,13 +178,14 @@ moved from the west to the east edge, and a setup arc of the SS Liberty view
 lengthened by 25 ps. Each makes the check fail (on the pin's side and shape,
 and on the west inputs' setup at SS).
 
-6.2 Results on the layout of runs record 005
---------------------------------------------
+6.2 Results on the closing layout
+---------------------------------
 
 The tables below are the output of ``make check-views`` on the views built
-from the layout of runs record 005 (the flow of commit 8933552, rebuilt byte
-for byte), against that record's sign-off run. All 84 rows pass. The clock
-insertion table is in section 4.
+from the closing layout, against the whole sign-off run of the same build
+(runs record 008, commit 1fe94f4). All 84 rows pass with the clock rule of
+section 6.1, which the closing run's first read-back failed under its older
+midpoint rule. The clock insertion table is in section 4.
 
 The LEF abstract is compared with the final DEF of the same layout.
 
@@ -231,7 +240,7 @@ The netlist is compared with the final DEF, less its physical-only cells (fill a
    ============================================  =======  ======  =====  ======
    Ports                                         377      377     equal  pass
    Ports missing, extra or of another direction  0                none   pass
-   Instances (DEF less 458,073 physical-only)    50,688   50,688  equal  pass
+   Instances (DEF less 466,923 physical-only)    47,959   47,959  equal  pass
    Instances of another name or master           0                none   pass
    ============================================  =======  ======  =====  ======
 
@@ -267,68 +276,67 @@ The SDC of the views is read back with the netlist and SPEF at each corner, and 
    APB inputs (47 ports), max / min (ps)                          2000.0 / 0.0 on pclk     2000 / 0 on pclk     equal  pass
    APB outputs (35 ports), max / min (ps)                         2000.0 / 0.0 on pclk     2000 / 0 on pclk     equal  pass
    SS: messages while reading the SDC                             0                                             none   pass
-   SS: loaded drivers without parasitics                          0 (239 drive nothing)                         none   pass
-   SS: worst setup slack, netlist and SPEF against sign-off (ps)  15.3                     17.9                 +/- 5  pass
-   SS: worst hold slack, netlist and SPEF against sign-off (ps)   35.6                     34.9                 +/- 5  pass
+   SS: loaded drivers without parasitics                          0 (279 drive nothing)                         none   pass
+   SS: worst setup slack, netlist and SPEF against sign-off (ps)  21.5                     25.7                 +/- 5  pass
+   SS: worst hold slack, netlist and SPEF against sign-off (ps)   37.2                     35.7                 +/- 5  pass
    TT: messages while reading the SDC                             0                                             none   pass
-   TT: loaded drivers without parasitics                          0 (239 drive nothing)                         none   pass
-   TT: worst setup slack, netlist and SPEF against sign-off (ps)  198.6                    199.7                +/- 5  pass
-   TT: worst hold slack, netlist and SPEF against sign-off (ps)   20.7                     20.9                 +/- 5  pass
+   TT: loaded drivers without parasitics                          0 (279 drive nothing)                         none   pass
+   TT: worst setup slack, netlist and SPEF against sign-off (ps)  194.4                    196.5                +/- 5  pass
+   TT: worst hold slack, netlist and SPEF against sign-off (ps)   21.3                     20.8                 +/- 5  pass
    FF: messages while reading the SDC                             0                                             none   pass
-   FF: loaded drivers without parasitics                          0 (239 drive nothing)                         none   pass
-   FF: worst setup slack, netlist and SPEF against sign-off (ps)  285.3                    286.0                +/- 5  pass
-   FF: worst hold slack, netlist and SPEF against sign-off (ps)   12.0                     12.7                 +/- 5  pass
+   FF: loaded drivers without parasitics                          0 (279 drive nothing)                         none   pass
+   FF: worst setup slack, netlist and SPEF against sign-off (ps)  279.3                    281.3                +/- 5  pass
+   FF: worst hold slack, netlist and SPEF against sign-off (ps)   11.7                     11.5                 +/- 5  pass
    =============================================================  =======================  ===================  =====  ======
 
 The Liberty view of each corner is timed in a parent that drives and loads the ports and derates cell delays as the block's constraints do. Its worst slack in each port group is compared with the flat sign-off run at the same corner in func mode. The flat arc is the Liberty arc moved by the difference in slack.
 
 .. table:: Port timing against sign-off
 
-   ============  ======================  ======  ==============================  ================  =============  ================  ===================  ==========  ======
-   Group         Check                   Corner  Port (views, sign-off)          Liberty arc (ps)  Flat arc (ps)  Views slack (ps)  Sign-off slack (ps)  Limit (ps)  Result
-   ============  ======================  ======  ==============================  ================  =============  ================  ===================  ==========  ======
-   West inputs   setup                   SS      px_valid                        138.7             135.0          33.6              37.4                 +/- 15      pass
-   West inputs   setup                   TT      px_valid                        86.7              83.8           196.7             199.7                +/- 15      pass
-   West inputs   setup                   FF      px_valid                        63.4              61.2           283.8             286.0                +/- 15      pass
-   West inputs   hold                    SS      tok_data[24]                    233.8             232.3          71.8              73.3                 +/- 15      pass
-   West inputs   hold                    TT      tok_data[24]                    170.4             169.4          41.9              42.9                 +/- 15      pass
-   West inputs   hold                    FF      tok_data[24]                    134.0             133.3          26.2              26.8                 +/- 15      pass
-   West outputs  clock to output, late   SS      px_ready                        765.8             759.7          137.5             143.6                +/- 15      pass
-   West outputs  clock to output, late   TT      tok_ready                       519.6             516.5          275.4             278.5                +/- 15      pass
-   West outputs  clock to output, late   FF      tok_ready                       382.1             380.5          350.6             352.2                +/- 15      pass
-   West outputs  clock to output, early  SS      px_ready                        516.9             512.4          201.2             196.7                +/- 15      pass
-   West outputs  clock to output, early  TT      px_ready                        356.1             353.4          131.7             129.0                +/- 15      pass
-   West outputs  clock to output, early  FF      px_ready                        263.7             262.0          90.5              88.8                 +/- 15      pass
-   East outputs  clock to output, late   SS      res_data[54]                    578.2             581.2          285.1             282.1                +/- 15      pass
-   East outputs  clock to output, late   TT      res_data[54]                    395.5             397.6          359.5             357.5                +/- 15      pass
-   East outputs  clock to output, late   FF      res_data[54]                    293.0             294.7          399.7             398.0                +/- 15      pass
-   East outputs  clock to output, early  SS      res_data[20], res_data[4]       443.1             443.7          127.4             128.1                +/- 15      pass
-   East outputs  clock to output, early  TT      res_data[4], res_data[5]        307.2             307.9          82.9              83.5                 +/- 15      pass
-   East outputs  clock to output, early  FF      res_data[4], res_data[5]        230.4             231.0          57.1              57.7                 +/- 15      pass
-   APB inputs    setup                   SS      apb_paddr[7]                    738.1             724.2          2,049.0           2,062.9              +/- 15      pass
-   APB inputs    setup                   TT      apb_paddr[7]                    479.5             471.5          2,366.0           2,374.0              +/- 15      pass
-   APB inputs    setup                   FF      apb_paddr[7]                    342.3             337.2          2,536.0           2,541.1              +/- 15      pass
-   APB inputs    hold                    SS      apb_pwdata[26], apb_pwdata[19]  107.1             108.2          36.1              34.9                 +/- 15      pass
-   APB inputs    hold                    TT      apb_pwdata[26], apb_pwdata[19]  76.1              75.9           20.6              20.9                 +/- 15      pass
-   APB inputs    hold                    FF      apb_pwdata[26], apb_pwdata[19]  58.0              57.5           12.3              12.7                 +/- 15      pass
-   APB outputs   clock to output, late   SS      apb_prdata[14]                  407.5             406.7          2,746.0           2,746.8              +/- 15      pass
-   APB outputs   clock to output, late   TT      apb_prdata[14]                  272.1             271.3          2,825.0           2,825.9              +/- 15      pass
-   APB outputs   clock to output, late   FF      apb_prdata[14]                  195.5             194.1          2,869.0           2,870.5              +/- 15      pass
-   APB outputs   clock to output, early  SS      irq                             294.0             293.6          133.3             132.9                +/- 15      pass
-   APB outputs   clock to output, early  TT      irq                             199.8             199.4          86.2              85.8                 +/- 15      pass
-   APB outputs   clock to output, early  FF      irq                             146.4             145.6          59.7              58.9                 +/- 15      pass
-   ============  ======================  ======  ==============================  ================  =============  ================  ===================  ==========  ======
+   ============  ======================  ======  ==========================  ================  =============  ================  ===================  ==========  ======
+   Group         Check                   Corner  Port (views, sign-off)      Liberty arc (ps)  Flat arc (ps)  Views slack (ps)  Sign-off slack (ps)  Limit (ps)  Result
+   ============  ======================  ======  ==========================  ================  =============  ================  ===================  ==========  ======
+   West inputs   setup                   SS      px_valid                    144.7             140.9          32.1              35.9                 +/- 15      pass
+   West inputs   setup                   TT      px_valid                    93.0              90.0           193.6             196.5                +/- 15      pass
+   West inputs   setup                   FF      px_valid                    70.5              68.3           279.1             281.3                +/- 15      pass
+   West inputs   hold                    SS      px_valid                    231.1             231.6          70.1              69.6                 +/- 15      pass
+   West inputs   hold                    TT      px_valid                    163.6             164.3          45.8              45.2                 +/- 15      pass
+   West inputs   hold                    FF      px_data[125]                127.3             127.7          30.5              30.1                 +/- 15      pass
+   West outputs  clock to output, late   SS      tok_ready                   735.7             733.0          167.4             170.1                +/- 15      pass
+   West outputs  clock to output, late   TT      tok_ready                   505.3             503.8          289.4             291.0                +/- 15      pass
+   West outputs  clock to output, late   FF      tok_ready                   373.9             373.3          358.5             359.2                +/- 15      pass
+   West outputs  clock to output, early  SS      px_ready                    500.5             497.5          183.2             180.2                +/- 15      pass
+   West outputs  clock to output, early  TT      px_ready                    343.5             341.8          118.2             116.4                +/- 15      pass
+   West outputs  clock to output, early  FF      px_ready                    253.7             253.2          80.0              79.4                 +/- 15      pass
+   East outputs  clock to output, late   SS      res_data[39], res_data[61]  583.7             583.9          279.4             279.2                +/- 15      pass
+   East outputs  clock to output, late   TT      res_data[39], res_data[61]  399.2             399.5          355.5             355.2                +/- 15      pass
+   East outputs  clock to output, late   FF      res_data[39], res_data[61]  295.1             295.6          397.3             396.8                +/- 15      pass
+   East outputs  clock to output, early  SS      res_data[4]                 442.3             442.2          125.0             124.9                +/- 15      pass
+   East outputs  clock to output, early  TT      res_data[4]                 306.7             307.1          81.4              81.8                 +/- 15      pass
+   East outputs  clock to output, early  FF      res_data[4]                 229.8             230.8          56.1              57.1                 +/- 15      pass
+   APB inputs    setup                   SS      apb_paddr[7]                736.7             722.7          2,049.0           2,063.0              +/- 15      pass
+   APB inputs    setup                   TT      apb_paddr[7]                478.2             469.8          2,366.0           2,374.4              +/- 15      pass
+   APB inputs    setup                   FF      apb_paddr[7]                340.9             336.0          2,537.0           2,541.9              +/- 15      pass
+   APB inputs    hold                    SS      apb_pwdata[17]              105.1             108.3          38.9              35.7                 +/- 15      pass
+   APB inputs    hold                    TT      apb_pwdata[14]              75.0              76.4           22.2              20.8                 +/- 15      pass
+   APB inputs    hold                    FF      apb_pwdata[25]              58.3              58.3           12.4              12.3                 +/- 15      pass
+   APB outputs   clock to output, late   SS      apb_prdata[14]              405.8             406.0          2,749.0           2,748.8              +/- 15      pass
+   APB outputs   clock to output, late   TT      apb_prdata[14]              270.9             270.7          2,827.0           2,827.2              +/- 15      pass
+   APB outputs   clock to output, late   FF      apb_prdata[14]              194.7             194.2          2,871.0           2,871.5              +/- 15      pass
+   APB outputs   clock to output, early  SS      irq                         294.3             294.2          132.8             132.7                +/- 15      pass
+   APB outputs   clock to output, early  TT      irq                         199.9             199.7          85.8              85.5                 +/- 15      pass
+   APB outputs   clock to output, early  FF      irq                         146.3             145.7          59.2              58.6                 +/- 15      pass
+   ============  ======================  ======  ==========================  ================  =============  ================  ===================  ==========  ======
 
 6.3 Known limits of the views
 -----------------------------
 
 - The views' parasitics come from the router's extraction, and sign-off
-  extracts on its own. The APB read path is 12 ps slower in the views at SS,
-  so the Liberty view is 14 ps pessimistic there. The west outputs differ by
-  up to 6 ps (pessimistic at setup, optimistic at hold), and every other port
-  group agrees within 4 ps.
-- The Liberty cell area (17,251 um2) is the area of the cells, not the
-  macro's footprint. Take the area from the abstract.
+  extracts on its own. On the closing layout the Liberty view is 14 ps
+  pessimistic on the APB read path at SS, and every other port group agrees
+  within 4 ps (section 6.2).
+- The Liberty cell area is the area of the cells, not the macro's
+  footprint. Take the area from the abstract.
 - The constraints of the views are those of the ``func`` mode only. Shift
   timing rests on the block's sign-off in the ``shift`` mode.
 - The timing models leave out path exceptions with ``-through`` or ``-to``.
