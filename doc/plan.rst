@@ -358,6 +358,15 @@ flip-flops head chain 0, followed by one lockup latch (``DLLx1``) before its
 clk_core flip-flops. Every synchronizer's first stage is followed by its own
 second stage. The chains hold 1,400 or 1,401 flip-flops each.
 
+Once the clock tree is built, each chain is ordered again behind its first
+clk_core flip-flop. It keeps its flip-flops and its last one, the flip-flops
+of one leaf buffer follow each other, and from one leaf the chain goes on to
+a nearby leaf that is clocked no later. A shift hop within one leaf has about
+20 ps of hold slack at FF (37 ps clock to QN, 7.5 ps hold, 8 ps
+uncertainty), so a hop into a later leaf is what needs hold buffers. The
+order cut such hops from 644 to 61 and the scan hold buffers from 2,366 to
+306 (runs record 006).
+
 7 Timing
 ========
 
@@ -378,7 +387,26 @@ sum, and the 16-bit accumulate is one adder with no select. The upsampler
 registers the phase-table select ahead of its tap products, and the products
 ahead of their sum. The compare across columns is a registered tree.
 
-7.2 Threshold voltages
+7.2 Hold margins and memory clocks
+----------------------------------
+
+Hold is repaired twice. The clock-tree stage repairs to 5 ps on placement
+estimates, and the routing stage to 10 ps on global routes. The margins come
+from comparing the flow's hold slack with sign-off's at every endpoint of the
+same layout: on global routes the flow read at most 6 ps better than
+sign-off at the first percentile and 14.8 ps at the worst endpoint, and on
+extracted routes at most 6.5 ps better (runs record 006). The routing
+stage's margin covers the first percentile, and the endpoints that lie
+further off were not the ones at the margin. Sign-off's worst hold is then
+11.5 ps at FF in both modes.
+
+Each memory clock pin has its own BUFx12, fed two levels above the leaf
+buffer nearest the pin, so that the memories are clocked about 80 ps ahead of
+the registers. Their inputs need about 50 ps of hold, which an on-time
+memory clock would buy with some 800 hold buffers, and their setup slack at
+SS falls from 117 ps to 52 ps, still above the block's worst.
+
+7.3 Threshold voltages
 ----------------------
 
 Synthesis maps to RVT and LVT cells, with flip-flops, latches and clock

@@ -9,7 +9,7 @@ Run 007: threshold-voltage recovery, no loss
 Runs record 005 showed recovery taking the worst setup slack at SS from
 +27.8 ps to +17.9 ps in sign-off's timing, because the stage accepted any
 round that left 15 ps in its own timing. The implementation plan (section
-7.2) now reads "no timing lost" as no sign-off setup or hold figure worse
+7.3) now reads "no timing lost" as no sign-off setup or hold figure worse
 after recovery, and the stage holds each check at its own worst slack and
 total negative slack from before recovery. It keeps every swap away from the
 paths within 15 ps of each worst, and takes back any swap that moves a path
