@@ -26,4 +26,5 @@ the DRC count is the router's. Area counts the cells and the memories.
    006   Slack, clocks  e492dd9  +20.4  0       +11.5  0         0    17,225      Hold at its cause
    007   Slack check    eff26a6  +27.8  0       +12.7  n/a       n/a  17,602      Recovery loses no slack
    008   Sign-off       1fe94f4  +25.7  0       +11.5  0         0    17,225      Closing run, SIGNOFF PASS
+   009   Release        a73b782  +25.7  0       +11.5  0         0    17,225      Release 1.0, SIGNOFF PASS
    ====  =============  =======  =====  ======  =====  ========  ===  ==========  =========================
