@@ -12,6 +12,8 @@ Hobby-ILP integration notes
 Hobby-ILP is delivered as a flat hard macro. ``make views`` builds every view
 below from the final layout, the GDS included, and ``make check-views`` reads
 them back against that layout (section 6). The views are not committed.
+Those of release 1.0 were made by its release run (runs record 009), and the
+release notes give their SHA-256 sums.
 
 .. table:: Hand-off views
 
