@@ -359,14 +359,46 @@ at the next read.
    =====  ============  ==========================================================
 
 A STATUS_CLR write clears the named flags, and bit 16 clears LATE_COUNT, as
-one core action that holds ``apb_pready`` low until done. An event in the same
-clk_core cycle as the clear is lost.
+one core action in one clk_core cycle that holds ``apb_pready`` low until done.
+An event in that cycle wins over the clear: its flag ends set, and LATE_COUNT
+ends at 1 if a late event falls in the cycle that clears it. An event in an
+earlier cycle is cleared with its flag, and one in a later cycle sets the flag
+again. The table below gives the outcome for one event near the clear.
+
+.. table:: An event near a STATUS_CLR write that names its flag
+
+   ================  ===========  ==========  ================  ==================
+   Event's cycle     Flag before  Flag after  LATE_COUNT after  IRQ_STATUS bit
+   ================  ===========  ==========  ================  ==================
+   Before the clear  Clear        Clear       0                 Set
+   Before the clear  Set          Clear       0                 Not set
+   Clear's cycle     Either       Set         1                 Set
+   After the clear   Either       Set         1                 Set
+   ================  ===========  ==========  ================  ==================
+
+LATE_COUNT after is for a write that also sets bit 16. IRQ_STATUS is read
+after the handshake has ended (see below), with the bit cleared by software
+before the write.
 
 IRQ_STATUS bits are set on a rising edge of their condition: FRAME_DONE when a
-frame start completes, ERROR when ERR_TOKEN or ERR_WORD rises in the core, and
-LATE when LATE rises. An event that sets a bit in the same cycle as a write
-of 1 clears it leaves the bit set. ``irq`` is high while any bit of IRQ_STATUS
-AND IRQ_ENABLE is set, from the pclk cycle after the bit is set.
+frame start completes, ERROR when the error condition (ERR_TOKEN or ERR_WORD)
+rises in the core, and LATE when LATE rises. A STATUS_CLR write that clears
+every set flag of a condition also gives the interrupts that its clear could
+hide, so every event that finds its condition clear or being cleared sets the
+bit, and a clear without events sets none:
+
+- An event before the clear's cycle that the pclk domain had not yet seen sets
+  the bit at the latest in the cycle in which ``apb_pready`` rises.
+- An event from the clear's cycle to the end of the handshake sets the bit when
+  the handshake ends, at most four pclk cycles after the cycle in which
+  ``apb_pready`` rises. The bit is set then even if software cleared it after
+  the write.
+
+A write that clears only some of the set error flags leaves the error
+condition set, so it gives no ERROR interrupt. An event that sets a bit in the
+same cycle as a write of 1 clears it leaves the bit set. ``irq`` is high while
+any bit of IRQ_STATUS AND IRQ_ENABLE is set, from the pclk cycle after the bit
+is set.
 
 9 Arithmetic
 ============
@@ -448,6 +480,6 @@ address or resource. Each case is also stated in its own section.
    Frame-start acknowledge and core reset          The frame start counts as withdrawn, and FRAME_DONE is not set
    Result slot and a late block                    The slot is used for the late word, and the block's result is discarded when it completes
    STATUS snapshot and a flag or counter update    An update in the snapshot cycle shows at the next read
-   STATUS_CLR and an event in the same cycle       The clear wins and the event is lost
+   STATUS_CLR and an event in the same cycle       The event wins, and its IRQ_STATUS bit is set (section 8.3)
    IRQ_STATUS write of 1 and an event              The event wins and the bit stays set
    ==============================================  ============================================================================
