@@ -203,13 +203,32 @@ $(LAYOUT_DIR)/5_fill.odb: $(LAYOUT_DIR)/route.sha256
 
 $(ROUTE_OUTPUTS): $(LAYOUT_DIR)/5_fill.odb ;
 
-# Threshold-voltage recovery on the routed block
+# Threshold-voltage recovery on the routed block. A make given ECO_START
+# builds the final layout from that routed database by the ECO stage
+# instead (section ECO below).
+ifeq ($(ECO_START),)
+
 $(LAYOUT_DIR)/recover.sha256: $(LAYOUT_DIR)/5_fill.odb FORCE
 	$(call update_stamp,$(LAYOUT_DIR)/5_fill.odb $(SDC) flow/recover.tcl flow/scenes.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/recover.sha256
 	rm -f $@ $(LAYOUT_DIR)/6_final.def
 	$(LAYOUT_ENV) $(call run_layout,flow/recover.tcl,$(LAYOUT_DIR)/6_recover.log)
+
+else
+
+ECO_START_DIR := $(dir $(ECO_START))
+
+$(LAYOUT_DIR)/eco.sha256: $(ECO_START) FORCE
+	$(call update_stamp,$(ECO_START) $(ECO_START_DIR)3_scan_chains.txt $(SYNTH_NETLIST) $(SDC) flow/eco.tcl flow/scenes.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/eco.sha256
+	rm -f $@ $(LAYOUT_DIR)/6_final.def
+	cp $(ECO_START_DIR)1_floorplan.def $(ECO_START_DIR)2_place.layers $(LAYOUT_DIR)/
+	$(LAYOUT_ENV) START_LAYOUT=$(ECO_START) START_CHAINS=$(ECO_START_DIR)3_scan_chains.txt \
+	  $(call run_layout,flow/eco.tcl,$(LAYOUT_DIR)/6_eco.log)
+
+endif
 
 $(LAYOUT_DIR)/6_final.def: $(LAYOUT_DIR)/6_final.odb ;
 
@@ -546,6 +565,71 @@ signoff-run:
 layout-check-final: $(LAYOUT_DIR)/6_final.def
 	LAYOUT=$(LAYOUT_DIR)/6_final.def LAYER_FILE=$(LAYOUT_DIR)/2_place.layers \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# ============================================================================
+# ECO of release 1.1
+# ============================================================================
+
+# Release 1.1 is a functional ECO on the routed database of 1.0. The RTL,
+# model and testbench changes are patches in eco/, applied to a copy of the
+# sources. A make of its own then builds the patched synthesis (for names
+# and for sign-off's equivalence), the ECO layout from the 1.0 final
+# database, its GDS, views and own checks, all under ECO_DIR.
+ECO_DIR     := $(BUILD_DIR)/eco
+ECO_SOURCE  := $(ECO_DIR)/src
+ECO_DESIGN  := $(ECO_DIR)/design.json
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED  := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py sim/*.sv))
+ECO_CONFIG  := signoff/hobby_ilp_eco.toml
+ECO_MAKE     = $(MAKE) --no-print-directory DESIGN=$(ECO_DESIGN) BUILD_DIR=$(ECO_DIR) \
+               ECO_START=$(FINAL_LAYOUT) SIGNOFF_CONFIG=$(ECO_CONFIG) \
+               CHECK_VIEWS_SIGNOFF=$(BUILD_DIR)/signoff/hobby_ilp_eco
+ECO_SIGNOFF_STEPS := signoff-run check-views scan-sim-final xcheck-final layout-check-final vt-mix utilization
+
+.PHONY: eco-sources eco-model eco-bench eco eco-signoff
+
+eco-sources: $(ECO_DESIGN)
+
+$(ECO_DIR)/sources.sha256: FORCE
+	$(call update_stamp,$(ECO_PATCHES) $(ECO_COPIED) $(DESIGN) scripts/eco_design.py,)
+
+$(ECO_DESIGN): $(ECO_DIR)/sources.sha256
+	rm -rf $(ECO_SOURCE) $@
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model sim $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "patch $$patch"; patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(DESIGN) $(ECO_SOURCE) > $@.new
+	mv $@.new $@
+
+# The patched model's tests, and its cases against the committed ones
+eco-model: $(ECO_DESIGN)
+	python3 $(ECO_SOURCE)/model/test_model.py
+	python3 $(ECO_SOURCE)/model/gen_cases.py
+	diff -r tests/cases $(ECO_SOURCE)/tests/cases -x faults -x README.rst
+
+eco-bench: $(ECO_DESIGN)
+	$(ECO_MAKE) bench
+
+# The 1.0 final database first, then the ECO and everything built from it
+eco: finish $(ECO_DESIGN)
+	$(ECO_MAKE) synth finish views $(ECO_DIR)/scan_sim/hobby_ilp_final.v
+
+eco-signoff: eco
+	@mkdir -p $(ECO_DIR)/reports
+	@: > $(ECO_DIR)/reports/signoff_summary.txt
+	@for step in $(ECO_SIGNOFF_STEPS); do \
+	  if $(ECO_MAKE) $$step SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(ECO_DIR)/reports/$$step.log 2>&1; then \
+	    echo "signoff pass eco $$step" | tee -a $(ECO_DIR)/reports/signoff_summary.txt; \
+	  else \
+	    tail -30 $(ECO_DIR)/reports/$$step.log; \
+	    echo "signoff FAIL eco $$step" | tee -a $(ECO_DIR)/reports/signoff_summary.txt; \
+	  fi; \
+	done
+	@verdict=$$(grep -h '^SIGNOFF ' $(ECO_DIR)/reports/signoff_command.log 2>/dev/null | tail -1); \
+	echo "eco $${verdict:-SIGNOFF verdict missing}" | tee -a $(ECO_DIR)/reports/signoff_summary.txt
+	@! grep -q '^signoff FAIL' $(ECO_DIR)/reports/signoff_summary.txt
 
 # ============================================================================
 # Release
