@@ -264,15 +264,19 @@ GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach memory,fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(memory).lef)
 GDS_CELLS    := $(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
 
+# The GDS carries the date of the checked-out commit, so that a rebuild of
+# one commit gives the same bytes
+GDS_DATE ?= $(or $(SOURCE_DATE_EPOCH),$(shell git log -1 --format=%ct 2>/dev/null))
+
 finish: $(LAYOUT_DIR)/6_final.gds
 
 $(LAYOUT_DIR)/gds.sha256: $(LAYOUT_DIR)/6_final.def FORCE
-	$(call update_stamp,$(LAYOUT_DIR)/6_final.def scripts/stream_gds.py $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS),$(LAYOUT_VT))
+	$(call update_stamp,$(LAYOUT_DIR)/6_final.def scripts/stream_gds.py $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS),$(LAYOUT_VT) date=$(GDS_DATE))
 
 $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/gds.sha256
 	rm -f $@
 	$(GDS_PYTHON) scripts/stream_gds.py --def $(LAYOUT_DIR)/6_final.def --out $@ --top hobby_ilp \
-	  --lyt $(GDS_TECH) --lef $(GDS_LEFS) --gds $(GDS_CELLS) --black-box 'fakeram.*' \
+	  --lyt $(GDS_TECH) --lef $(GDS_LEFS) --gds $(GDS_CELLS) --black-box 'fakeram.*' --date '$(GDS_DATE)' \
 	  > $(LAYOUT_DIR)/6_final_gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/6_final_gds.log; exit 1; }
 	@tail -1 $(LAYOUT_DIR)/6_final_gds.log
 

@@ -4,7 +4,9 @@
 
 import argparse
 import re
+import struct
 import sys
+import time
 
 import klayout.db as db
 
@@ -20,6 +22,33 @@ def lef_macros(paths):
     return names
 
 
+# The library and every structure carry two dates, which the writer takes
+# from the clock. They are set to one given time, so that the same layout
+# gives the same bytes.
+def set_dates(path, epoch):
+    stamp = time.gmtime(epoch)
+    fields = (stamp.tm_year, stamp.tm_mon, stamp.tm_mday,
+              stamp.tm_hour, stamp.tm_min, stamp.tm_sec) * 2
+    payload = struct.pack(">12h", *fields)
+    data = bytearray(open(path, "rb").read())
+    offset = 0
+    stamped = 0
+    while offset + 4 <= len(data):
+        length, record, datatype = struct.unpack_from(">HBB", data, offset)
+        if length < 4:
+            break
+        if record in (0x01, 0x05) and datatype == 0x02 and length == 28:
+            data[offset + 4:offset + 28] = payload
+            stamped += 1
+        if record == 0x04:
+            break
+        offset += length
+    if stamped == 0:
+        sys.exit(f"stream_gds: no date records found in {path}")
+    open(path, "wb").write(data)
+    return stamped
+
+
 def main():
     parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -30,7 +59,11 @@ def main():
     parser.add_argument("--gds", nargs="+", required=True)
     parser.add_argument("--black-box", nargs="*", default=[],
                         help="patterns of cells that have no layout")
+    parser.add_argument("--date", required=True,
+                        help="seconds since 1970 (UTC) for the library and structure dates")
     args = parser.parse_args()
+    if not args.date.isdigit():
+        sys.exit(f"stream_gds: --date must be seconds since 1970, not '{args.date}'")
 
     # The technology's own LEF list counts from the DEF's folder, so the LEF
     # files are given with full paths instead.
@@ -80,9 +113,11 @@ def main():
     output_top = output.create_cell(args.top)
     output_top.copy_tree(top)
     output.write(args.out)
+    stamped = set_dates(args.out, int(args.date))
 
     print(f"stream_gds: {args.out}: {len(used)} cell masters, "
-          f"black boxes {', '.join(empty_boxes) if empty_boxes else 'none'}")
+          f"black boxes {', '.join(empty_boxes) if empty_boxes else 'none'}, "
+          f"{stamped} date records set to {time.strftime('%Y-%m-%d %H:%M:%S', time.gmtime(int(args.date)))} UTC")
 
 
 if __name__ == "__main__":
