@@ -541,7 +541,7 @@ SIGNOFF_VARS   := VT_MIX_LAYOUT=$(LAYOUT_DIR)/6_final.def UTILIZATION_FINAL=$(LA
 
 .PHONY: signoff signoff-run layout-check-final
 
-signoff: finish views $(FINAL_NETLIST)
+signoff: finish views $(FINAL_NETLIST) eco
 	@mkdir -p $(REPORTS_DIR)
 	@rm -f $(REPORTS_DIR)/signoff_command.log
 	@: > $(REPORTS_DIR)/signoff_summary.txt
@@ -555,6 +555,8 @@ signoff: finish views $(FINAL_NETLIST)
 	done
 	@verdict=$$(grep -h '^SIGNOFF ' $(REPORTS_DIR)/signoff_command.log 2>/dev/null | tail -1); \
 	echo "$${verdict:-SIGNOFF verdict missing}" | tee -a $(REPORTS_DIR)/signoff_summary.txt
+	@$(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || \
+	  echo "signoff FAIL eco" >> $(REPORTS_DIR)/signoff_summary.txt
 	@! grep -q '^signoff FAIL' $(REPORTS_DIR)/signoff_summary.txt
 
 signoff-run:

@@ -196,3 +196,20 @@ scheme = "qualified"
 from   = ["u_apb_regs.status_snapshot", "u_kernel_ram.capture_q"]
 reason = "status snapshot and kernel read word, held by the core while its acknowledge is high and read by pclk (read data, and the flags that a clear found for the interrupts) only while it sees the synchronized acknowledge"
 
+# ============================================================================
+# Faults of the release 1.1 checks
+# ============================================================================
+
+# The bench's clear-cycle test must catch the 1.0 rule in the patched RTL
+[[fault]]
+name  = "clear_wins_again"
+patch = "tests/cases/faults/eco_clear_wins.patch"
+fails = "bench"
+
+# The chain through the ECO's new register is traced by the shift run
+[[fault]]
+name    = "scan_chain_cut_eco"
+build   = "python3 tests/cases/faults/netlist_fault.py cut-chain build/eco/scan_sim/hobby_ilp_final.v"
+command = "make -o build/eco/scan_sim/hobby_ilp_final.v scan-sim-final BUILD_DIR=build/eco DESIGN=build/eco/design.json ECO_START=build/pnr/6_final.odb"
+says    = "in phase: FAIL"
+needs   = ["build/eco/scan_sim/hobby_ilp_final.v", "build/eco/pnr/3_scan_chains.txt", "build/eco/design.json"]
