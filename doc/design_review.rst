@@ -13,7 +13,10 @@ The plan was reviewed against the statement of work by working concrete cases
 through it, before any design work. Each finding below gives the failing case,
 its severity, the fix that is now in the specification or the plan, and the
 testbench run or flow step that covers it. The testbench runs are named as in
-the testbench's run list.
+the testbench's run list. Findings E1 and E2 came after release 1.0 and are
+fixed in release 1.1 by a functional ECO (Interface specification, section
+8.3). E1 was raised against the released block, and E2 was found while the fix
+was worked out.
 
 .. table:: Review findings
 
@@ -64,4 +67,14 @@ the testbench's run list.
                     settings.                                                    withdrawn frame start keeps the old settings.
    S5     Major     A dropped word carrying ``px_last`` hung the block, and      ``px_last`` ends the data even on a dropped word. Temporal   Run ``errors``
                     "consecutive" halves were read as adjacent in the stream.    halves are consecutive among temporal words.
+   E1     Major     A STATUS_CLR write and an event in the same clk_core cycle   The event wins over the clear, and LATE_COUNT cleared in     Run ``registers`` (release 1.1
+                    lost the event: the flag read clear, LATE_COUNT missed it,   the cycle of a late event ends at 1. A cleared condition     bench: each event in the
+                    and no interrupt followed, because the flag never rose.      reads low in the pclk domain until the handshake ends, so    clear's cycle, flag clear and
+                                                                                 an event in or after the clear's cycle sets its IRQ_STATUS   set before)
+                                                                                 bit then.
+   E2     Minor     An event a few cycles before the clear raised its flag for   The clear keeps the flags it found in the status snapshot,   Run ``registers`` (release 1.1
+                    less time than the pclk synchronizer needs, so its           and an event that pclk had not yet seen sets its IRQ_STATUS  bench: each event one cycle
+                    interrupt was lost at random when the clear followed.        bit when the write completes. LATE reaches pclk through a    before and after the clear's
+                                                                                 register one cycle behind the flag, as the error condition   cycle)
+                                                                                 does.
    =====  ========  ===========================================================  ===========================================================  ==============================
