@@ -86,7 +86,7 @@ not committed. Their SHA-256 sums, from that run, are given in the table.
    ==========================  ======================  ================================================================
    File (under ``build/``)     Contents                SHA-256
    ==========================  ======================  ================================================================
-   ``pnr/6_final.gds``         Layout                  75799d9c97932a798178ebe669c69b1565c77216652ebfdb5e6579df54e7e4ec
+   ``pnr/6_final.gds``         Layout (see section 5)  75799d9c97932a798178ebe669c69b1565c77216652ebfdb5e6579df54e7e4ec
    ``views/hobby_ilp.lef``     Abstract                e6e4adad289371c1c40aa26dd9f8bddd66dc9221b10f1301e1c0ee67a53c737b
    ``views/hobby_ilp.v``       Final netlist           f4e7cba6de390af5fbed19986b9de65c6b40ccbfd79f1da976e2234b0a58b43d
    ``views/hobby_ilp.spef``    Parasitics              e02e09b964f8907cbe4171013a49053ebade6305e0a6ef725a86e2db269edec7
@@ -114,6 +114,17 @@ platform of the flow scripts in ``$FLOW_HOME/platforms/asap7``, and the
 
 The stages are repeatable: the closing run at ``1fe94f4`` and the release
 run, each from an empty ``build/`` on 8 threads, gave the same
-``6_final.def``, final netlist and SS timing model. The views rebuilt this
-way should carry the sums above. A Liberty view that differs can still be
-equal within its figures, and is then judged by ``make check-views``.
+``6_final.def``, final netlist and SS timing model. A later rebuild of
+release 1.0 from a clean checkout of commit ``dca2391``, by ``make signoff``
+at the Makefile's default thread count, gave SIGNOFF PASS, the same figures
+and the sums above for the DEF, the netlist, the LEF, SPEF, SDC and the three
+Liberty views.
+
+The GDS sum above cannot be rebuilt. The 1.0 GDS writer took the library's
+and every structure's dates from the clock, so each write gave other bytes.
+Two writes of the 1.0 layout differed only in their 185 date records. From
+commit ``e0f7774`` on, the writer sets those dates to the time of the
+checked-out commit, so a rebuild of one commit gives the same GDS, and the
+release 1.1 notes give sums that a rebuild reproduces. A Liberty view that
+differs can still be equal within its figures, and is then judged by
+``make check-views``.
