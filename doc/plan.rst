@@ -447,3 +447,64 @@ sign-off's power figures. The stage prints each figure before and after and
 stops if any is worse. The recovery check then compares every setup and hold
 figure of both sign-off runs, mode by mode and corner by corner, and fails
 on any loss or on a figure that is missing.
+
+8 Release 1.1 ECO
+=================
+
+8.1 Change
+----------
+
+Release 1.1 changes the status flags and their interrupts (Interface
+specification, section 8.3). An event now wins over a STATUS_CLR in the same
+clk_core cycle, and the pclk domain sets the interrupts that a clear could
+hide. The clk_core side needs the event to take priority on three flags and
+on bit 0 of LATE_COUNT, one new register that trails LATE by a cycle so that
+a clear reaches pclk only after its acknowledge, and the flags that the clear
+found kept in three bits of the status snapshot. The pclk side reads a
+cleared condition low while the handshake ends, and takes an event that it
+had not yet seen when the write completes. The error condition already
+crosses through a register, so no other register is needed.
+
+The RTL, the reference model and the testbench stay as released. Their
+changes are patches in ``eco/``, which ``make`` applies to a copy under
+``build/eco/src``, and the patched RTL is synthesized on its own for the
+register names and for sign-off's equivalence check.
+
+8.2 Method
+----------
+
+The change is made on the routed database of release 1.0, rebuilt by
+``make``, by a script stage of its own (``flow/eco.tcl``). The new logic is
+built from the outputs of named registers, since the netlist's internal nets
+carry no names, and is connected by query. Each new cell is placed in free
+row space beside the logic it joins. Only the fill cells under it give way,
+and every existing cell is locked while the new cells are legalized. The new
+register joins a chain of 1,400 flip-flops beside a clk_core flip-flop near
+it, so the chains stay within one flip-flop of each other. Only the nets that
+were made or changed lose their wires before incremental global and detailed
+routing. Fill is then put back, and a repair pass runs only where a timing
+check asks for it.
+
+8.3 ECO goals
+-------------
+
+The plan is about 40 logic cells and one register, and about 60 new or
+changed nets. Each new cell displaces up to two fill cells, which are put
+back around it, and the router may re-route neighbours of a changed net. The
+ECO configuration of sign-off sets the goals below on the figures of its
+``frozen`` check, which compares the final layout with the 1.0 final layout.
+
+.. table:: ECO goals
+
+   ===================  ==========
+   Figure               Bound
+   ===================  ==========
+   ``cells_added``      150 at most
+   ``cells_removed``    120 at most
+   ``cells_moved``      0
+   ``nets_rerouted``    300 at most
+   ===================  ==========
+
+Ports, pins and their order, the outline, the clock tree and the placement of
+every 1.0 cell are held. The exceptions are the fill cells and the new
+register, which is one more sink on an existing clock leaf.
