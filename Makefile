@@ -14,7 +14,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth equivalence floorplan place cts route finish views bench ci clean FORCE
-.PHONY: ci-model ci-function ci-synth ci-equivalence ci-floorplan ci-place ci-layout-check ci-equivalence-place ci-early equivalence-place
+.PHONY: ci-eco-model ci-eco-function ci-model ci-function ci-synth ci-equivalence ci-floorplan ci-place ci-layout-check ci-equivalence-place ci-early equivalence-place
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -663,7 +663,7 @@ release:
 # Each step runs even when an earlier one failed, and leaves one line in the
 # summary. The flow is taken through placement on every landing.
 CI_DIR   := $(BUILD_DIR)/ci
-CI_STEPS := model function synth equivalence floorplan place layout-check equivalence-place early
+CI_STEPS := model function synth equivalence floorplan place layout-check equivalence-place early eco-model eco-function
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -686,6 +686,13 @@ ci-model:
 
 ci-function:
 	signoff run signoff/hobby_ilp.toml --only $(CI_FUNCTION_CHECKS) -j $(NUM_THREADS) --out $(BUILD_DIR)/signoff/function
+
+# Release 1.1: the patched model and cases, and the function checks of the
+# patched RTL and testbench
+ci-eco-model: eco-model
+
+ci-eco-function: eco-sources
+	signoff run $(ECO_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(NUM_THREADS) --out $(BUILD_DIR)/signoff/eco_function
 
 ci-synth: synth
 
