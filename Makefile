@@ -88,7 +88,8 @@ BENCH_DIR    := $(BUILD_DIR)/bench
 BENCH_TOP    := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["top"])')
 BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
 SIM_MODELS   := $(sort $(wildcard sim/*.sv))
-BENCH_INPUTS := $(DESIGN) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) tools/tools.mk
+BENCH_CASES  := $(sort $(wildcard tests/cases/*/*.hex))
+BENCH_INPUTS := $(DESIGN) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(BENCH_CASES) tools/tools.mk
 
 bench: $(BENCH_DIR)/passed
 
