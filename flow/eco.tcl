@@ -208,7 +208,8 @@ proc location {inst} {
 # ----------------------------------------------------------------------------
 
 # A new cell with its inputs given as pin and net, and its output on a new
-# net of the same name
+# net named after it. Net and cell names must differ, or the netlist that
+# is written cannot be read back.
 proc add_cell {name master inputs} {
   set cell [$::db findMaster $master]
   if {$cell eq "NULL"} {
@@ -221,7 +222,7 @@ proc add_cell {name master inputs} {
   foreach {pin net} $inputs {
     connect [$inst findITerm $pin] $net
   }
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   connect [$inst findITerm Y] $net
   lappend ::added $name
   return $net
@@ -661,7 +662,7 @@ connect [$crossing findITerm D] [add_cell eco_late_crossing_next AND2x2_ASAP7_75
   B $core_reset_n]]
 connect [$crossing findITerm CLK] [pin_net $late_flag CLK]
 connect [$crossing findITerm SE]  [pin_net $late_flag SE]
-set crossing_qn [odb::dbNet_create $block eco_late_crossing_n]
+set crossing_qn [odb::dbNet_create $block eco_late_crossing_qn]
 connect [$crossing findITerm QN] $crossing_qn
 
 # The one pin of the first stage's D logic that carries late_flag moves to
