@@ -18,12 +18,13 @@ gds   = "build/eco/pnr/6_final.gds"
 # ============================================================================
 
 # The ECO adds cells in free rows and moves none. Fill cells give way where
-# the new cells stand and are put back around them.
+# the new cells stand and are put back around them; the check leaves fill
+# cells out of its comparison, so they need no exception.
 [frozen]
 start  = "build/pnr/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*", "u_apb_regs.late_crossing*"]
-reason = "fill cells make room for the ECO cells, and the new interrupt register is a sink of the existing clock leaf"
+except = ["u_apb_regs.late_crossing*"]
+reason = "the new interrupt register is a sink of the existing clock leaf"
 
 # ECO goals from its plan: about 40 logic cells and one register, with up to
 # two fill cells displaced and put back for each, about 60 new or changed
