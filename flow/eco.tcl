@@ -195,12 +195,7 @@ proc signal_near {label root root_polarity polarity x y} {
 proc value {name polarity x y} {
   set inst [register $name]
   set label [string trim [regsub -all {[^A-Za-z0-9]+} [string map {u_apb_regs. ""} $name] _] _]
-  return [signal_near eco_$label \
-            [pin_net $inst QN] 0 $polarity $x $y]
-}
-
-proc location {inst} {
-  return [$inst getLocation]
+  return [signal_near eco_$label [pin_net $inst QN] 0 $polarity $x $y]
 }
 
 # ----------------------------------------------------------------------------
@@ -588,7 +583,7 @@ global_route -start_incremental
 # clk_core: status flags
 # ----------------------------------------------------------------------------
 
-lassign [location [register u_apb_regs.err_token]] core_x core_y
+lassign [[register u_apb_regs.err_token] getLocation] core_x core_y
 
 set core_reset_n [signal_near eco_core_reset_n [pin_net [instance u_core_reset.u_bypass] Y] 1 0 $core_x $core_y]
 
@@ -612,7 +607,7 @@ foreach {flag event} {
   late_flag  u_result.ev_late
 } {
   set inst [register u_apb_regs.$flag]
-  lassign [location $inst] x y
+  lassign [$inst getLocation] x y
   set logic [next_state_logic $inst]
   set event_pins [pins_carrying $logic $event]
   if {[llength $event_pins] != 1} {
@@ -627,7 +622,7 @@ foreach {flag event} {
 }
 
 # A clear of the count in the cycle of a late event leaves it at one
-lassign [location [register {u_apb_regs.late_count[0]}]] x y
+lassign [[register {u_apb_regs.late_count[0]}] getLocation] x y
 set count_restart [add_cell eco_late_count_restart NOR2x1_ASAP7_75t_R [list \
   A $status_clear_n \
   B [value {u_apb_regs.status_payload_bits[3]} 0 $x $y]]]
@@ -639,7 +634,7 @@ extend_next_state {u_apb_regs.late_count[0]} eco_late_count_next AO31x2_ASAP7_75
 # The snapshot takes the flags on a clear as well
 foreach {bit flag} {2 err_token 3 err_word 4 late_flag} {
   set name "u_apb_regs.status_snapshot\[$bit\]"
-  lassign [location [register $name]] x y
+  lassign [[register $name] getLocation] x y
   extend_next_state $name eco_status_snapshot_${bit}_next AO22x1_ASAP7_75t_R B2 [list \
     A1 $status_clear \
     A2 [value u_apb_regs.$flag 1 $x $y] \
@@ -653,7 +648,7 @@ foreach {bit flag} {2 err_token 3 err_word 4 late_flag} {
 # The crossing register trails late_flag by one cycle, on the same clock
 # leaf and scan enable, and feeds the late synchronizer in its place
 set late_flag [register u_apb_regs.late_flag]
-lassign [location $late_flag] x y
+lassign [$late_flag getLocation] x y
 set crossing_name {u_apb_regs.late_crossing$_SDFF_PP0_}
 set crossing [odb::dbInst_create $block [$late_flag getMaster] $crossing_name]
 lappend added $crossing_name
@@ -684,7 +679,7 @@ rewire $stage1_logic [[$flag_pin getMTerm] getName] $crossing_net
 # pclk: levels and interrupts around a STATUS_CLR
 # ----------------------------------------------------------------------------
 
-lassign [location [register u_apb_regs.irq_status\[1\]]] apb_x apb_y
+lassign [[register {u_apb_regs.irq_status[1]}] getLocation] apb_x apb_y
 
 set apb_reset_n [signal_near eco_apb_reset_n [pin_net [instance u_apb_reset.u_bypass] Y] 1 0 $apb_x $apb_y]
 
@@ -776,7 +771,7 @@ write_db $build_dir/eco_1_logic.odb
 
 # The crossing register goes beside late_flag, whose clock leaf it shares
 read_free_space
-place_cell $crossing [location $late_flag]
+place_cell $crossing [$late_flag getLocation]
 foreach name $added {
   set inst [$block findInst $name]
   if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
@@ -811,7 +806,7 @@ foreach entry $chain_entries {
 }
 set shortest [tcl::mathfunc::min {*}[dict values $chain_length]]
 
-lassign [location $crossing] crossing_x crossing_y
+lassign [$crossing getLocation] crossing_x crossing_y
 set best ""
 for {set index 0} {$index < [llength $chain_entries] - 1} {incr index} {
   lassign [lindex $chain_entries $index] chain position clock cell name
@@ -820,7 +815,7 @@ for {set index 0} {$index < [llength $chain_entries] - 1} {incr index} {
       || $next_clock ne "clk_core" || $position eq "-" || [string match *stage1* $name]} {
     continue
   }
-  lassign [location [instance $name]] x y
+  lassign [[instance $name] getLocation] x y
   set distance [expr {abs($x - $crossing_x) + abs($y - $crossing_y)}]
   if {$best eq "" || $distance < $best_distance} {
     set best $index
@@ -883,7 +878,7 @@ destroy_touched_wires
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion_hold.rpt
 if {[llength $inserted] > 0} {
   estimate_parasitics -global_routing
-  set global_figures [changed_slacks "hold repaired"]
+  lappend global_figures {*}[changed_slacks "hold repaired"]
 }
 
 save_record
