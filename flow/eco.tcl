@@ -277,7 +277,6 @@ set rows {}
 foreach row [$block getRows] {
   dict set rows [[$row getBBox] yMin] $row
 }
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 proc read_free_space {} {
   array unset ::row_fillers
@@ -302,17 +301,21 @@ proc read_free_space {} {
   }
 }
 
-# Mean place of the other cells on the new cell's signal nets, clock and
-# wide nets aside
+# Each signal net of the new cell counts as the mean place of its other
+# cells, clock and wide nets aside, and the cell aims at the median of
+# those, which keeps it beside the register it feeds rather than halfway
+# along a long input wire
 proc target_of {inst} {
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
+  set xs {}
+  set ys {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 12} {
       continue
     }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
       if {$other_inst eq $inst || [$other_inst getPlacementStatus] in {NONE UNPLACED}} {
@@ -323,11 +326,16 @@ proc target_of {inst} {
       set sum_y [expr {$sum_y + $y}]
       incr count
     }
+    if {$count > 0} {
+      lappend xs [expr {$sum_x / $count}]
+      lappend ys [expr {$sum_y / $count}]
+    }
   }
-  if {$count == 0} {
+  if {[llength $xs] == 0} {
     error "ECO: [$inst getName] connects no placed cell"
   }
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set middle [expr {[llength $xs] / 2}]
+  return [list [lindex [lsort -real $xs] $middle] [lindex [lsort -real $ys] $middle]]
 }
 
 proc place_cell {inst {target ""}} {
@@ -339,7 +347,7 @@ proc place_cell {inst {target ""}} {
   set search [expr {20 * $::dbu}]
   set best ""
   foreach y [array names ::row_free] {
-    set row_cost [expr {abs($y + $::row_height / 2.0 - $target_y)}]
+    set row_cost [expr {abs($y - $target_y)}]
     if {$row_cost > $search} {
       continue
     }
@@ -354,7 +362,7 @@ proc place_cell {inst {target ""}} {
         if {$x < $start || $x + $width > $end} {
           continue
         }
-        set cost [expr {abs($x + $width / 2.0 - $target_x) + $row_cost}]
+        set cost [expr {abs($x - $target_x) + $row_cost}]
         if {$best eq "" || $cost < $best_cost} {
           set best [list $x $y]
           set best_cost $cost
@@ -424,7 +432,7 @@ proc legalize {names} {
   }
   foreach name $names {
     if {[[$::block findInst $name] getLocation] ne [dict get $before $name]} {
-      puts "ECO: legalization moved $name from [dict get $before $name] to [[$::block findInst $name] getLocation]"
+      error "ECO: legalization moved $name off the fillers that were removed for it"
     }
   }
   check_placement -verbose
