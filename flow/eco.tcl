@@ -489,11 +489,16 @@ set timing_checks {
 
 proc changed_slacks {label} {
   set figures {}
+  set ::changed_misses {}
   foreach {check scene side} $::timing_checks {
     set path [worst_changed_path $side $scene]
     if {$path eq ""} {
       set line [format "%-14s %-6s %-9s no path" $label $check $scene]
+      lappend ::changed_misses "$check $scene has no path"
     } else {
+      if {[get_property $path slack] < 0} {
+        lappend ::changed_misses "$check $scene"
+      }
       set line [format "%-14s %-6s %-9s %8.1f ps  %s -> %s" $label $check $scene [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
@@ -1005,3 +1010,8 @@ close $out
 
 report_checks -path_delay max -scenes SS -format slack_only
 report_checks -path_delay min -scenes FF -format slack_only
+
+# The outputs stay for a look, but a miss on the changed logic stops the build
+if {[llength $changed_misses] > 0} {
+  error "ECO: paths through the changed logic miss after extraction: [join $changed_misses {, }]"
+}
