@@ -506,5 +506,6 @@ ECO configuration of sign-off sets the goals below on the figures of its
    ===================  ==========
 
 Ports, pins and their order, the outline, the clock tree and the placement of
-every 1.0 cell are held. The exceptions are the fill cells and the new
-register, which is one more sink on an existing clock leaf.
+every 1.0 cell are held. The ``frozen`` check leaves fill cells out, and its
+one exception is the new register, which is one more sink on an existing
+clock leaf.
