@@ -591,7 +591,7 @@ ECO_CONFIG  := signoff/hobby_ilp_eco.toml
 ECO_MAKE     = $(MAKE) --no-print-directory DESIGN=$(ECO_DESIGN) BUILD_DIR=$(ECO_DIR) \
                ECO_START=$(FINAL_LAYOUT) SIGNOFF_CONFIG=$(ECO_CONFIG) \
                CHECK_VIEWS_SIGNOFF=$(BUILD_DIR)/signoff/hobby_ilp_eco
-ECO_SIGNOFF_STEPS := signoff-run check-views scan-sim-final xcheck-final layout-check-final vt-mix utilization
+ECO_SIGNOFF_STEPS := signoff-run eco-paths check-views scan-sim-final xcheck-final layout-check-final vt-mix utilization
 
 .PHONY: eco-sources eco-model eco-bench eco eco-signoff
 
@@ -622,6 +622,28 @@ eco-bench: $(ECO_DESIGN)
 # The 1.0 final database first, then the ECO and everything built from it
 eco: finish $(ECO_DESIGN)
 	$(ECO_MAKE) synth finish views $(ECO_DIR)/scan_sim/hobby_ilp_final.v
+
+# Worst setup at SS and hold at FF through the ECO's cells, in both modes,
+# on sign-off's parasitics of the ECO layout
+ECO_PATHS_DIR  := $(ECO_DIR)/paths
+ECO_PATHS_SPEF := $(BUILD_DIR)/signoff/hobby_ilp_eco/parasitics
+
+.PHONY: eco-paths
+
+eco-paths:
+	@mkdir -p $(ECO_PATHS_DIR)
+	@failed=0; \
+	for item in SS:max FF:min; do \
+	  corner=$${item%%:*}; check=$${item#*:}; \
+	  for mode in func shift; do \
+	    name=$${mode}_$${corner}_$${check}; \
+	    CORNER=$$corner MODE=$$mode CHECK=$$check LAYOUT=$(ECO_DIR)/pnr/6_final.def \
+	      SPEF=$(ECO_PATHS_SPEF)/$$corner.spef REPORT=$(ECO_PATHS_DIR)/$$name.rpt \
+	      openroad -no_init -exit scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$$name.log 2>&1 || failed=1; \
+	    grep '^eco_paths' $(ECO_PATHS_DIR)/$$name.log || { tail -5 $(ECO_PATHS_DIR)/$$name.log; failed=1; }; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ]
 
 eco-signoff: eco
 	@mkdir -p $(ECO_DIR)/reports
