@@ -843,7 +843,6 @@ set scan_next     [instance [lindex $chain_entries [expr {$best + 1}] 4]]
 set scan_chain    [lindex $chain_entries $best 0]
 connect [$crossing findITerm SI] [pin_net $scan_next SI]
 rewire $scan_next SI $crossing_qn
-lappend rewired [list $crossing_name/SI - [[[$crossing findITerm SI] getNet] getName]]
 puts [format "ECO: crossing register joins chain %d behind %s, %.1f um away" \
   $scan_chain [$scan_previous getName] [expr {$best_distance / double($dbu)}]]
 
@@ -976,12 +975,24 @@ foreach entry $removed {
   puts $out [format "  %-40s %-22s %10s %10s" $name $master [um $x] [um $y]]
 }
 puts $out ""
-puts $out "Connections changed on existing cells: [llength $rewired]"
-foreach entry $rewired {
-  lassign $entry pin old new
-  puts $out [format "  %-52s %-24s -> %s" $pin $old $new]
+
+# Pins of new cells move too, when a hold buffer goes in ahead of them
+foreach {title owners} {
+  "Connections changed on existing cells" existing
+  "Connections of new cells moved behind hold buffers" new
+} {
+  set lines {}
+  foreach entry $rewired {
+    lassign $entry pin old new
+    set owner [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    if {([lsearch -exact $added $owner] < 0) == ($owners eq "existing")} {
+      lappend lines [format "  %-52s %-24s -> %s" $pin $old $new]
+    }
+  }
+  puts $out "$title: [llength $lines]"
+  puts $out [join $lines "\n"]
+  puts $out ""
 }
-puts $out ""
 puts $out "Pins of the added cells"
 foreach name $added {
   set inst [$block findInst $name]
@@ -995,7 +1006,7 @@ foreach name $added {
   puts $out "  $name: [join $pins {, }]"
 }
 puts $out ""
-puts $out "Nets rerouted: [dict size $touched]"
+puts $out "Nets rerouted: [dict size $touched] (nets whose wires were destroyed; the router may move others)"
 foreach name [lsort [dict keys $touched]] {
   puts $out "  $name"
 }
