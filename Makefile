@@ -624,9 +624,10 @@ eco: finish $(ECO_DESIGN)
 	$(ECO_MAKE) synth finish views $(ECO_DIR)/scan_sim/hobby_ilp_final.v
 
 # Worst setup at SS and hold at FF through the ECO's cells, in both modes,
-# on sign-off's parasitics of the ECO layout
-ECO_PATHS_DIR  := $(ECO_DIR)/paths
-ECO_PATHS_SPEF := $(BUILD_DIR)/signoff/hobby_ilp_eco/parasitics
+# on sign-off's parasitics of the ECO layout. It is one of the steps that
+# eco-signoff runs in the ECO's own make.
+ECO_PATHS_DIR  := $(BUILD_DIR)/eco_paths
+ECO_PATHS_SPEF := $(CHECK_VIEWS_SIGNOFF)/parasitics
 
 .PHONY: eco-paths
 
@@ -637,7 +638,7 @@ eco-paths:
 	  corner=$${item%%:*}; check=$${item#*:}; \
 	  for mode in func shift; do \
 	    name=$${mode}_$${corner}_$${check}; \
-	    CORNER=$$corner MODE=$$mode CHECK=$$check LAYOUT=$(ECO_DIR)/pnr/6_final.def \
+	    CORNER=$$corner MODE=$$mode CHECK=$$check LAYOUT=$(LAYOUT_DIR)/6_final.def \
 	      SPEF=$(ECO_PATHS_SPEF)/$$corner.spef REPORT=$(ECO_PATHS_DIR)/$$name.rpt \
 	      openroad -no_init -exit scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$$name.log 2>&1 || failed=1; \
 	    grep '^eco_paths' $(ECO_PATHS_DIR)/$$name.log || { tail -5 $(ECO_PATHS_DIR)/$$name.log; failed=1; }; \

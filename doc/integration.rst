@@ -13,7 +13,9 @@ Hobby-ILP is delivered as a flat hard macro. ``make views`` builds every view
 below from the final layout, the GDS included, and ``make check-views`` reads
 them back against that layout (section 6). The views are not committed.
 Those of release 1.0 were made by its release run (runs record 009), and the
-release notes give their SHA-256 sums.
+release notes give their SHA-256 sums. Release 1.1 is an ECO on the 1.0
+layout (section 7), and ``make eco`` builds its views in the same form under
+``build/eco/`` (``build/eco/pnr/6_final.gds`` and ``build/eco/views/``).
 
 .. table:: Hand-off views
 
@@ -352,3 +354,24 @@ The Liberty view of each corner is timed in a parent that drives and loads the p
   reference arrivals are read from the path excerpts of sign-off's setup and
   hold reports, and the check fails when these hold no input path of a clock.
 - The check compares the ``func`` mode only.
+
+7 Release 1.1
+=============
+
+Release 1.1 changes how a STATUS_CLR write meets a status event (Interface
+specification, section 8.3). An event in the clear's clk_core cycle now wins,
+so its flag ends set and LATE_COUNT ends at 1, and every event that finds its
+condition clear or being cleared sets its IRQ_STATUS bit. An interrupt caused
+by an event during the clear's handshake is set when the handshake ends, at
+most four pclk cycles after ``apb_pready`` rises, even if software cleared
+the bit after the write. Interrupt handlers that clear STATUS after reading
+it need no change, and no longer miss an event.
+
+The ports, pins, outline, supply, clock trees and budgets of sections 2 to 5
+are those of release 1.0. The ECO added cells only in free row space and
+moved no cell of 1.0. Built from the same 1.0 layout, the 1.1 abstract was
+the same file as the 1.0 abstract, byte for byte, and the three timing models
+had the same pins and arcs, with figures that differ only through the
+changed logic. A parent built with the 1.0 views takes the 1.1 views without
+a floorplan or constraint change.
+
