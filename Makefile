@@ -466,6 +466,17 @@ layout-image: $(LAYOUT_DIR)/6_final.def
 	  --lef $(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef) \
 	  $(foreach memory,fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(memory).lef)
 
+# The ECO's cells in white over the part of the die that holds them
+ECO_IMAGE ?= doc/images/eco_1_1.png
+
+.PHONY: eco-image
+
+eco-image:
+	python3 scripts/layout_image.py --def $(ECO_DIR)/pnr/6_final.def --out $(ECO_IMAGE) --width 900 \
+	  --window 40 0 90 40 --mark '(eco_|u_apb_regs[.]late_crossing)' \
+	  --lef $(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef) \
+	  $(foreach memory,fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(memory).lef)
+
 # ============================================================================
 # Paths by group
 # ============================================================================

@@ -6,7 +6,125 @@
 Hobby-ILP release notes
 ===========================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 of Hobby-ILP is built from commit ``279a4e7``. It changes
+one function of release 1.0, as a functional ECO on the 1.0 routed database.
+``make release`` at that commit, from a checkout without changes and an empty
+``build/``, rebuilt release 1.0 from its RTL, ran the ECO on its final
+database, and signed off both with the release bars (``signoff run
+--release``, version 1.6d), then ran the project's own checks on both
+layouts (runs record 010). It took 60 minutes on 8 threads.
+
+.. code-block:: text
+
+   PASS  faults       8 of 8 items passed, 475 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hobby_ilp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   signoff pass signoff-run
+   signoff pass pre-recovery-slack
+   signoff pass recovery-check
+   signoff pass check-views
+   signoff pass scan-sim-final
+   signoff pass xcheck-final
+   signoff pass layout-check-final
+   signoff pass vt-mix
+   signoff pass utilization
+   PASS  frozen       7 of 7 items passed, 180 s
+   PASS  bench        16 of 16 items passed, 199 s
+   PASS  equiv        6 of 6 items passed, 428 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 44 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS hobby_ilp_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff pass eco signoff-run
+   signoff pass eco eco-paths
+   signoff pass eco check-views
+   signoff pass eco scan-sim-final
+   signoff pass eco xcheck-final
+   signoff pass eco layout-check-final
+   signoff pass eco vt-mix
+   signoff pass eco utilization
+
+1.1 Change
+----------
+
+In release 1.0 a STATUS_CLR write and a status event in the same clk_core
+cycle lost the event: the flag read clear, LATE_COUNT missed it, and no
+interrupt followed, because the flag never rose. An event a few cycles before
+the clear could lose its interrupt too. Software that clears STATUS after
+reading it could miss an error or a late result. In release 1.1 the event
+wins over the clear, LATE_COUNT cleared in the cycle of a late event ends at
+1, and every event that finds its condition clear or being cleared sets its
+IRQ_STATUS bit (Interface specification, section 8.3, and Hobby-ILP design
+review, findings E1 and E2). Nothing else at the ports or in the registers
+changes.
+
+The RTL, reference model and testbench of 1.0 stay as they are, and the
+changes are the patches in ``eco/``. The ECO stage (``flow/eco.tcl``) added
+26 logic cells, one register and 11 hold buffers in free row space of the
+1.0 layout, moved and removed no cell, and rerouted 88 nets. The ports, pins,
+outline, clock tree and the placement of every 1.0 cell are unchanged, as
+sign-off's ``frozen`` check proved against the 1.0 final layout.
+
+1.2 Closed
+----------
+
+Both configurations passed every check that applies, with the release bars.
+The 1.1 block keeps the figures of 1.0: setup +25.7 ps at SS, hold
++11.5 ps at FF in both modes, 2.47% static drop, 87.3 mW on the workload,
+0% SLVT and 87.7% RVT cells. The patched testbench passed its twelve runs on
+the patched RTL and on the ECO netlist, and its new check failed 12 of its
+26 rows on the 1.0 RTL. The ECO netlist was proved equal to the synthesis of
+the patched RTL, register by register. The project's own checks passed on
+the ECO layout and netlist: scan shift through the eight chains, the
+four-state reset check, the floorplan, chain and routing-layer check, the Vt
+mix, the utilization and the read-back of the views.
+
+1.3 Open and estimated
+----------------------
+
+Nothing stands in ``signoff/pending``. The points of section 2.2 hold for
+release 1.1 too. In addition:
+
+- Sign-off's DRC reads a sample of the die's 10 um windows. Each run reads 68
+  of its 338 windows. The release run's draw held no window over the ECO's
+  cells, so six more runs of the drc check alone (``--seed`` 1 to 6) read the
+  same ECO layout. Seeds 2 and 5 covered the main group of new cells, seeds 1
+  to 3 the cells at ``late_count[0]``, and none found a violation.
+- The testbench places each event against the clear's cycle as found from a
+  STATUS read's snapshot cycle, since the ports do not show the clear's
+  cycle, and aligns pclk at one phase (Hobby-ILP testbench, section 4).
+- Five hand-made mutants of the new interrupt logic survive the testbench.
+  Each changes only when, within the crossing's timing, an interrupt is set,
+  and none was shown at nine clock phases. They are listed in the README.
+
+1.4 Views
+---------
+
+The views below were written by the release run, under ``build/eco/``. They
+are not committed. Their SHA-256 sums, from that run, are given in the table.
+The GDS carries the date of the release commit, so a rebuild gives the same
+bytes: it was written again from the release run's ECO layout with that date
+and gave the same sum. The abstract is the 1.0 abstract, byte for byte.
+
+.. table:: Hand-off views of release 1.1
+
+   ==============================  ======================  ================================================================
+   File (under ``build/eco/``)     Contents                SHA-256
+   ==============================  ======================  ================================================================
+   ``pnr/6_final.gds``             Layout                  27ab2ed4e2357f23f077ae001e880286bf2e347f31739731121fa74f5d6f4e5d
+   ``views/hobby_ilp.lef``         Abstract                e6e4adad289371c1c40aa26dd9f8bddd66dc9221b10f1301e1c0ee67a53c737b
+   ``views/hobby_ilp.v``           Final netlist           7c39c230eef437340615b3d831250e8ac73aa30847889d1378a01d34568bc542
+   ``views/hobby_ilp.spef``        Parasitics              eedb577077699f79e83715c06cbf42378a3bdae37a29d4b2e618ec0dc480516c
+   ``views/hobby_ilp.sdc``         Constraints, func mode  51c5d273f78e54c90b6e44750bc544a1fd1a00b1f13bbb8db74ba9927a1da7fd
+   ``views/hobby_ilp_SS.lib``      Timing model, SS        69e96f5ff782f822237cc05a0d9cd007ef1c7610f1dee785a465005bd7430f3b
+   ``views/hobby_ilp_TT.lib``      Timing model, TT        382d1451e370624092ddd93303150deabaf30533a1f3054e80d60c5a185efa5f
+   ``views/hobby_ilp_FF.lib``      Timing model, FF        a84cb30ab69367a9e439c297c533cf0ca769d8df5729153764dba58d231493c8
+   ==============================  ======================  ================================================================
+
+2 Release 1.0
 =============
 
 Release 1.0 of Hobby-ILP is the flat ASAP7 hard macro built from commit
@@ -36,8 +154,8 @@ The RTL is that of the freeze (commit ``91f0f60``, equal to ``8933552``).
 The layout is the closing layout of runs record 008, rebuilt byte for byte
 (``6_final.def``, SHA-256 ``70452d3a...``).
 
-2 Closed
-========
+2.1 Closed
+----------
 
 Every target of the specification is met at every corner in both modes, with
 the figures of the README's targets table: setup +25.7 ps at SS, hold
@@ -51,8 +169,8 @@ scan shift through the eight chains, the four-state reset check, the
 floorplan, chain and routing-layer check, the Vt mix, the utilization, the
 recovery check and the read-back of the views.
 
-3 Open and estimated
-====================
+2.2 Open and estimated
+----------------------
 
 Nothing stands in ``signoff/pending``. These points stay open or rest on
 estimates:
@@ -75,8 +193,8 @@ estimates:
 
 The README lists the rest of the known weaknesses.
 
-4 Views
-=======
+2.3 Views
+---------
 
 The views below were written by the release run, under ``build/``. They are
 not committed. Their SHA-256 sums, from that run, are given in the table.
@@ -86,7 +204,7 @@ not committed. Their SHA-256 sums, from that run, are given in the table.
    ==========================  ======================  ================================================================
    File (under ``build/``)     Contents                SHA-256
    ==========================  ======================  ================================================================
-   ``pnr/6_final.gds``         Layout (see section 5)  75799d9c97932a798178ebe669c69b1565c77216652ebfdb5e6579df54e7e4ec
+   ``pnr/6_final.gds``         Layout (section 2.4)    75799d9c97932a798178ebe669c69b1565c77216652ebfdb5e6579df54e7e4ec
    ``views/hobby_ilp.lef``     Abstract                e6e4adad289371c1c40aa26dd9f8bddd66dc9221b10f1301e1c0ee67a53c737b
    ``views/hobby_ilp.v``       Final netlist           f4e7cba6de390af5fbed19986b9de65c6b40ccbfd79f1da976e2234b0a58b43d
    ``views/hobby_ilp.spef``    Parasitics              e02e09b964f8907cbe4171013a49053ebade6305e0a6ef725a86e2db269edec7
@@ -99,8 +217,8 @@ not committed. Their SHA-256 sums, from that run, are given in the table.
 The integration notes give what each view contains and how it was read back
 against the layout.
 
-5 Rebuilding
-============
+2.4 Rebuilding
+--------------
 
 The build needs the tools and versions named in ``tools/``, the ASAP7
 platform of the flow scripts in ``$FLOW_HOME/platforms/asap7``, and the
@@ -128,3 +246,21 @@ checked-out commit, so a rebuild of one commit gives the same GDS, and the
 release 1.1 notes give sums that a rebuild reproduces. A Liberty view that
 differs can still be equal within its figures, and is then judged by
 ``make check-views``.
+
+3 Rebuilding
+============
+
+The build needs the tools and versions named in ``tools/``, the ASAP7
+platform of the flow scripts in ``$FLOW_HOME/platforms/asap7``, the
+``signoff`` command and ``patch``. From a clone of the repository at the
+release commit:
+
+.. code-block:: text
+
+   make release          # both releases: layout, ECO, views, sign-off, own checks
+   make finish views     # release 1.0 alone, under build/pnr and build/views
+   make eco              # release 1.0, then the ECO and its views under build/eco
+
+Release 1.0 is rebuilt from the frozen RTL at any later commit, since the
+RTL, testbench and flow scripts of 1.0 stay as they are. Its views then carry
+the sums of section 2.3, except the GDS, whose dates follow the commit.

@@ -27,4 +27,5 @@ the DRC count is the router's. Area counts the cells and the memories.
    007   Slack check    eff26a6  +27.8  0       +12.7  n/a       n/a  17,602      Recovery loses no slack
    008   Sign-off       1fe94f4  +25.7  0       +11.5  0         0    17,225      Closing run, SIGNOFF PASS
    009   Release        a73b782  +25.7  0       +11.5  0         0    17,225      Release 1.0, SIGNOFF PASS
+   010   Release, ECO   279a4e7  +25.7  0       +11.5  0         0    17,229      Release 1.1, SIGNOFF PASS
    ====  =============  =======  =====  ======  =====  ========  ===  ==========  =========================

@@ -18,6 +18,7 @@ UNIT_COLOURS = [
     ("u_apb_regs",    (240, 110, 30)),
 ]
 OTHER_CELL = (120, 120, 150)
+MARKED = (255, 255, 255)
 MEMORY = (70, 70, 80)
 MEMORY_EDGE = (200, 200, 200)
 BACKGROUND = (0, 0, 0)
@@ -72,18 +73,25 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="part of the die to draw, in um")
+    parser.add_argument("--mark", help="pattern of instance names drawn in white")
     args = parser.parse_args()
 
     sizes = master_sizes(args.lef)
     die_width, die_height, placed = components(args.def_file)
+    x_low, y_low, x_high, y_high = args.window or (0.0, 0.0, die_width, die_height)
+    marked = re.compile(args.mark) if args.mark else None
     width = args.width
-    height = round(width * die_height / die_width)
-    scale = width / die_width
+    height = round(width * (y_high - y_low) / (x_high - x_low))
+    scale = width / (x_high - x_low)
     pixels = bytearray(BACKGROUND * (width * height))
 
     def fill(x0, y0, x1, y1, colour, edge=None):
-        left, right = max(0, int(x0 * scale)), min(width - 1, int(x1 * scale))
-        top, bottom = max(0, int((die_height - y1) * scale)), min(height - 1, int((die_height - y0) * scale))
+        if x1 < x_low or x0 > x_high or y1 < y_low or y0 > y_high:
+            return
+        left, right = max(0, int((x0 - x_low) * scale)), min(width - 1, int((x1 - x_low) * scale))
+        top, bottom = max(0, int((y_high - y1) * scale)), min(height - 1, int((y_high - y0) * scale))
         for row in range(top, bottom + 1):
             for column in range(left, right + 1):
                 on_edge = edge and (row in (top, bottom) or column in (left, right))
@@ -104,6 +112,8 @@ def main():
             memories.append((x, y, x + size_x, y + size_y))
             continue
         colour = next((colour for prefix, colour in UNIT_COLOURS if name.startswith(prefix)), OTHER_CELL)
+        if marked and marked.match(name):
+            colour = MARKED
         fill(x, y, x + size_x, y + size_y, colour)
     for box in memories:
         fill(*box, MEMORY, MEMORY_EDGE)
