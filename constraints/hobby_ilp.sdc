@@ -20,9 +20,16 @@ set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 # Clocks
 # ============================================================================
 
+# The grade's clk_core period comes from CORE_PERIOD_PS, 889 ps by default
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_bound $::env(CORE_PERIOD_PS)
+} else {
+  set core_bound 889
+}
+
 # Shift drives both clock ports from the tester clock, in phase
 if {$mode eq "func"} {
-  set core_period 889
+  set core_period $core_bound
   set apb_period  5000
 } else {
   set core_period 10000
@@ -119,15 +126,15 @@ if {$mode eq "func"} {
   # hold check. The zero input delay only gives the bound a start.
   set_input_delay {*}$core_edge 0 [get_ports rst_core_n]
   set_input_delay {*}$apb_edge  0 [get_ports presetn]
-  set_max_delay 889 -ignore_clock_latency -from $resets
+  set_max_delay $core_bound -ignore_clock_latency -from $resets
   set_false_path -hold -from $resets
 
   # The chains do not shift in this mode, so scan_in only has to settle and
   # scan_out is not observed. Both are bounded to one core period.
   set_input_delay  {*}$core_edge 0 [get_ports {scan_in[*]}]
   set_output_delay {*}$core_edge 0 [get_ports {scan_out[*]}]
-  set_max_delay 889 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-  set_max_delay 889 -ignore_clock_latency -to   [get_ports {scan_out[*]}]
+  set_max_delay $core_bound -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  set_max_delay $core_bound -ignore_clock_latency -to   [get_ports {scan_out[*]}]
   set_false_path -hold -from [get_ports {scan_in[*]}]
   set_false_path -hold -to   [get_ports {scan_out[*]}]
 } else {
@@ -152,8 +159,8 @@ if {$mode eq "func"} {
   # clk_core and pclk are asynchronous. Every crossing goes through a
   # synchronizer or a held-data handshake, so setup is bounded to one core
   # period from the launching register and hold is not checked.
-  set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
-  set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+  set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+  set_max_delay $core_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
   set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 }

@@ -86,7 +86,7 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12
 clock_tree_synthesis \
   -buf_list  $clock_buffers \
   -root_buf  BUFx12_ASAP7_75t_R \
-  -max_skew  30 \
+  -max_skew  [setting cts_max_skew 30] \
   -no_inverters
 
 # ----------------------------------------------------------------------------
@@ -142,7 +142,7 @@ proc leaf_buffers {root} {
 # levels further up instead, so the memories are clocked ahead of the
 # registers. Their inputs keep about 50 ps of setup slack at SS.
 set memory_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
-set memory_tap_levels 2
+set memory_tap_levels [setting memory_tap_levels 2]
 set index 0
 foreach entry $memory_clocks {
   lassign $entry pin root_name
@@ -219,7 +219,7 @@ source $flow_dir/scan_reorder.tcl
 
 # Routing repairs hold again on global routes, so this margin only keeps
 # the first repair from leaving ends that barely pass.
-set hold_margin 5
+set hold_margin [setting cts_hold_margin 5]
 
 estimate_parasitics -placement
 repair_design

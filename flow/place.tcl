@@ -38,7 +38,7 @@ set_timing_derate -early 0.95
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set place_density 0.60
+set place_density [setting place_density 0.60]
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -86,9 +86,10 @@ repair_tie_fanout -separation 1.0 [join $tie_hi /]
 repair_design
 
 # Setup repair at placement, so that the tree and routing start near the
-# period. Sizing and buffering only: the Vt mix is set later.
+# period. Sizing and buffering only, unless the grade allows threshold swaps
+# here too.
 estimate_parasitics -placement
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
+repair_timing -setup -sequence [setting place_repair_moves "unbuffer,sizeup,swap,buffer"] -max_passes 10
 
 # ----------------------------------------------------------------------------
 # Detailed placement

@@ -9,6 +9,25 @@ set vt_list      [expr {[info exists ::env(VT_LIST)] ? $::env(VT_LIST) : "RVT"}]
 set sram_masters {fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeram7_64x256}
 
 # ----------------------------------------------------------------------------
+# Grade settings
+# ----------------------------------------------------------------------------
+
+# A speed grade keeps its settings in a file of its own (FLOW_SETTINGS),
+# which fills the array setting. Every stage takes its default where the
+# file names nothing, so a run without it builds release 1.0.
+array set setting {}
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
+
+proc setting {name default} {
+  if {[info exists ::setting($name)]} {
+    return $::setting($name)
+  }
+  return $default
+}
+
+# ----------------------------------------------------------------------------
 # Physical views
 # ----------------------------------------------------------------------------
 

@@ -101,7 +101,7 @@ proc read_leakage {path} {
 }
 
 set typical_leakage {}
-foreach vt {RVT LVT} {
+foreach vt $vt_list {
   set files {}
   foreach group {AO INVBUF OA SIMPLE} {
     lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib*]] 0]
@@ -251,65 +251,8 @@ foreach {name scene side} $checks {
 }
 
 # ----------------------------------------------------------------------------
-# Candidates
-# ----------------------------------------------------------------------------
-
-set candidates {}
-set skipped [dict create clock 0 band 0 fixed 0 twin 0]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || ![string match *_ASAP7_75t_L [$master getName]]} {
-    continue
-  }
-  set twin [$db findMaster [regsub {_L$} [$master getName] _R]]
-  if {$twin eq "NULL" || ![dict exists $typical_leakage [$master getName]]
-      || ![dict exists $typical_leakage [$twin getName]]} {
-    dict incr skipped twin
-    continue
-  }
-  if {[$inst isDoNotTouch]} {
-    dict incr skipped fixed
-    continue
-  }
-
-  set on_clock 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$net getSigType] eq "CLOCK" || [get_property [sta::db_to_sta_pin $iterm] is_clock]} {
-      set on_clock 1
-    }
-  }
-  if {$on_clock} {
-    dict incr skipped clock
-    continue
-  }
-
-  set saving [expr {[dict get $typical_leakage [$master getName]] - [dict get $typical_leakage [$twin getName]]}]
-  lappend candidates [list $saving $inst $master $twin]
-}
-
-set protected {}
-foreach name [in_band [lmap entry $candidates {lindex $entry 1}]] {
-  dict set protected $name 1
-}
-set candidates [lsort -real -decreasing -index 0 [lmap entry $candidates {
-  if {[dict exists $protected [[lindex $entry 1] getName]]} {
-    continue
-  }
-  set entry
-}]]
-dict set skipped band [dict size $protected]
-puts "Recover: [llength $candidates] candidates; left at LVT: [dict get $skipped band] in a band,\
-  [dict get $skipped clock] on the clock network, [dict get $skipped fixed] dont_touch, [dict get $skipped twin] without a twin or TT leakage"
-
-# ----------------------------------------------------------------------------
 # Swaps
 # ----------------------------------------------------------------------------
-
-set swapped {}
 
 proc floors_kept {} {
   set figures [check_figures]
@@ -403,23 +346,92 @@ proc swap_batches {entries size {top 1}} {
 # A swap can move a path beside an earlier one through its slews alone, so
 # every pass ends with all the swapped cells settled. Cells that went back
 # in a large batch may pass in a small one.
-set returned [swap_batches $candidates $batch_size]
-lappend returned {*}[settle [dict values $swapped]]
-set returned [swap_batches [lsort -real -decreasing -index 0 $returned] $retry_size]
-lappend returned {*}[settle [dict values $swapped]]
+
+# ----------------------------------------------------------------------------
+# Passes
+# ----------------------------------------------------------------------------
+
+# One pass for each pair of flavours, from the fastest, so that a cell can
+# step down twice
+set saved       0.0
+set swap_count  0
+set left_count  0
+foreach {fast slow} [setting recover_pairs {L R}] {
+  set candidates {}
+  set skipped [dict create clock 0 band 0 fixed 0 twin 0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || ![string match *_ASAP7_75t_$fast [$master getName]]} {
+      continue
+    }
+    set twin [$db findMaster [regsub _${fast}\$ [$master getName] _$slow]]
+    if {$twin eq "NULL" || ![dict exists $typical_leakage [$master getName]]
+        || ![dict exists $typical_leakage [$twin getName]]} {
+      dict incr skipped twin
+      continue
+    }
+    if {[$inst isDoNotTouch]} {
+      dict incr skipped fixed
+      continue
+    }
+
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK" || [get_property [sta::db_to_sta_pin $iterm] is_clock]} {
+        set on_clock 1
+      }
+    }
+    if {$on_clock} {
+      dict incr skipped clock
+      continue
+    }
+
+    set saving [expr {[dict get $typical_leakage [$master getName]] - [dict get $typical_leakage [$twin getName]]}]
+    lappend candidates [list $saving $inst $master $twin]
+  }
+
+  set protected {}
+  foreach name [in_band [lmap entry $candidates {lindex $entry 1}]] {
+    dict set protected $name 1
+  }
+  set candidates [lsort -real -decreasing -index 0 [lmap entry $candidates {
+    if {[dict exists $protected [[lindex $entry 1] getName]]} {
+      continue
+    }
+    set entry
+  }]]
+  dict set skipped band [dict size $protected]
+  puts "Recover: $fast to $slow, [llength $candidates] candidates; left as they are: [dict get $skipped band] in a band,\
+    [dict get $skipped clock] on the clock network, [dict get $skipped fixed] dont_touch, [dict get $skipped twin] without a twin or TT leakage"
+
+  # A swap can move a path beside an earlier one through its slews alone, so
+  # every pass ends with all the swapped cells settled. Cells that went back
+  # in a large batch may pass in a small one.
+  set swapped {}
+  set returned [swap_batches $candidates $batch_size]
+  lappend returned {*}[settle [dict values $swapped]]
+  set returned [swap_batches [lsort -real -decreasing -index 0 $returned] $retry_size]
+  lappend returned {*}[settle [dict values $swapped]]
+
+  dict for {name entry} $swapped {
+    set saved [expr {$saved + [lindex $entry 0]}]
+  }
+  incr swap_count [dict size $swapped]
+  incr left_count [llength $returned]
+}
 
 # ----------------------------------------------------------------------------
 # After
 # ----------------------------------------------------------------------------
 
-set saved 0.0
-dict for {name entry} $swapped {
-  set saved [expr {$saved + [lindex $entry 0]}]
-}
 set end_violations [electrical_violations]
 set figures [check_figures]
-puts [format "Recover: after, cells by flavour %s, %d swapped, %d left at LVT, TT leakage %.3f uW less, %d slew, load or fanout violations" \
-  [count_flavours] [dict size $swapped] [llength $returned] [expr {$saved * 1e6}] $end_violations]
+puts [format "Recover: after, cells by flavour %s, %d swapped, %d left as they were, TT leakage %.3f uW less, %d slew, load or fanout violations" \
+  [count_flavours] $swap_count $left_count [expr {$saved * 1e6}] $end_violations]
 
 set worse {}
 puts [format "Recover: %-15s %12s %12s %12s %12s" check "worst before" "worst after" "TNS before" "TNS after"]

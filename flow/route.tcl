@@ -31,7 +31,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Hold read on global routes came out up to 3 ps better than on the
 # extracted routes, and the flow's extracted hold up to 6.5 ps better than
 # sign-off's at a few memory inputs (runs record 006), hence 10 ps.
-set hold_margin 10
+set hold_margin [setting route_hold_margin 10]
 
 # ----------------------------------------------------------------------------
 # Global routing
