@@ -6,6 +6,13 @@ NUM_THREADS ?= 4
 SAD_COLUMNS ?= 9
 BUILD_DIR   ?= build
 
+# Speed grade: the clk_core period of the constraints and the testbench, and
+# a file of layout settings. The defaults build release 1.0.
+CORE_PERIOD_PS  ?= 889
+BENCH_PERIOD_NS ?= 0.889
+FLOW_SETTINGS   ?=
+export CORE_PERIOD_PS FLOW_SETTINGS
+
 SDC         := constraints/hobby_ilp.sdc
 DESIGN      := design.json
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
@@ -41,7 +48,7 @@ SYNTH_INPUTS  := $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call update_stamp,$(SYNTH_INPUTS),SAD_COLUMNS=$(SAD_COLUMNS) $(SYNTH_TOOL_TAG))
+	$(call update_stamp,$(SYNTH_INPUTS),SAD_COLUMNS=$(SAD_COLUMNS) CORE_PERIOD_PS=$(CORE_PERIOD_PS) $(SYNTH_TOOL_TAG))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -f $@
@@ -94,7 +101,7 @@ BENCH_INPUTS := $(DESIGN) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(BENCH_CASE
 bench: $(BENCH_DIR)/passed
 
 $(BENCH_DIR)/inputs.sha256: FORCE
-	$(call update_stamp,$(BENCH_INPUTS),$(SIM_TOOL_TAG))
+	$(call update_stamp,$(BENCH_INPUTS),period=$(BENCH_PERIOD_NS) $(SIM_TOOL_TAG))
 
 $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 	rm -f $@
@@ -103,7 +110,7 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
 	  log=$(BENCH_DIR)/$$name.log; \
-	  if $(call run_simulation,$(BENCH_TOP),$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),$$plusargs +period_ns=0.889,$$log) \
+	  if $(call run_simulation,$(BENCH_TOP),$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),$$plusargs +period_ns=$(BENCH_PERIOD_NS),$$log) \
 	     && ! grep -q 'BENCH FAIL' $$log && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
 	    echo "bench $$name: pass"; \
 	  else \
@@ -130,7 +137,7 @@ WORKLOAD_ARGS    := $(shell python3 -c 'import json; print(json.load(open("$(DES
 bench-columns:
 	@mkdir -p $(BENCH_DIR)
 	@rm -f $(COLUMNS_LOG)
-	@if $(call run_simulation_with_parameter,$(BENCH_TOP) ilp_tb_columns,COLUMNS=$(COLUMNS),$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(COLUMNS_TOP),$(WORKLOAD_ARGS) +period_ns=0.889,$(COLUMNS_LOG)); \
+	@if $(call run_simulation_with_parameter,$(BENCH_TOP) ilp_tb_columns,COLUMNS=$(COLUMNS),$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(COLUMNS_TOP),$(WORKLOAD_ARGS) +period_ns=$(BENCH_PERIOD_NS),$(COLUMNS_LOG)); \
 	  then status=0; else status=$$?; fi; \
 	grep -E '^(NOTE: SAD_COLUMNS|FIGURE|BENCH)' $(COLUMNS_LOG) || tail -20 $(COLUMNS_LOG); \
 	if [ $$status -ne 0 ] || ! grep -qx 'NOTE: SAD_COLUMNS $(COLUMNS)' $(COLUMNS_LOG) \
@@ -152,25 +159,27 @@ bench-columns:
 #   SDC          constraints, sourced again after the clock tree
 #   NUM_THREADS  threads for every step
 #   VT_LIST      threshold flavours of the views, as synthesis maps to them
+#                and as a grade adds for repair
+#   FLOW_SETTINGS  a grade's layout settings, none for release 1.0
 LAYOUT_DIR    := $(BUILD_DIR)/pnr
-LAYOUT_VT     := RVT LVT
+LAYOUT_VT     ?= RVT LVT
 LAYOUT_ENV     = BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(SDC) \
                  NUM_THREADS=$(NUM_THREADS) VT_LIST="$(LAYOUT_VT)"
-LAYOUT_INPUTS := flow/platform.tcl tools/tools.mk
+LAYOUT_INPUTS := flow/platform.tcl tools/tools.mk $(FLOW_SETTINGS)
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 
 place: $(LAYOUT_DIR)/2_place.odb
 
 $(LAYOUT_DIR)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
-	$(call update_stamp,$(SYNTH_NETLIST) $(SDC) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
+	$(call update_stamp,$(SYNTH_NETLIST) $(SDC) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) CORE_PERIOD_PS=$(CORE_PERIOD_PS) $(LAYOUT_TOOL_TAG))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/floorplan.sha256
 	rm -f $@
 	$(LAYOUT_ENV) $(call run_layout,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log)
 
 $(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/1_floorplan.odb FORCE
-	$(call update_stamp,$(LAYOUT_DIR)/1_floorplan.odb $(SDC) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
+	$(call update_stamp,$(LAYOUT_DIR)/1_floorplan.odb $(SDC) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) CORE_PERIOD_PS=$(CORE_PERIOD_PS) $(LAYOUT_TOOL_TAG))
 
 $(LAYOUT_DIR)/2_place.odb: $(LAYOUT_DIR)/place.sha256
 	rm -f $@
@@ -189,14 +198,14 @@ route: $(LAYOUT_DIR)/5_fill.odb
 recover: $(LAYOUT_DIR)/6_final.odb
 
 $(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/2_place.odb FORCE
-	$(call update_stamp,$(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/scan_chains.txt $(SDC) flow/cts.tcl flow/scan_reorder.tcl flow/scenes.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
+	$(call update_stamp,$(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/scan_chains.txt $(SDC) flow/cts.tcl flow/scan_reorder.tcl flow/scenes.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) CORE_PERIOD_PS=$(CORE_PERIOD_PS) $(LAYOUT_TOOL_TAG))
 
 $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/cts.sha256
 	rm -f $@
 	$(LAYOUT_ENV) $(call run_layout,flow/cts.tcl,$(LAYOUT_DIR)/3_cts.log)
 
 $(LAYOUT_DIR)/route.sha256: $(LAYOUT_DIR)/3_cts.odb FORCE
-	$(call update_stamp,$(LAYOUT_DIR)/3_cts.odb $(SDC) flow/route.tcl flow/scenes.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
+	$(call update_stamp,$(LAYOUT_DIR)/3_cts.odb $(SDC) flow/route.tcl flow/scenes.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) CORE_PERIOD_PS=$(CORE_PERIOD_PS) $(LAYOUT_TOOL_TAG))
 
 $(LAYOUT_DIR)/5_fill.odb: $(LAYOUT_DIR)/route.sha256
 	rm -f $@ $(ROUTE_OUTPUTS)
@@ -210,7 +219,7 @@ $(ROUTE_OUTPUTS): $(LAYOUT_DIR)/5_fill.odb ;
 ifeq ($(ECO_START),)
 
 $(LAYOUT_DIR)/recover.sha256: $(LAYOUT_DIR)/5_fill.odb FORCE
-	$(call update_stamp,$(LAYOUT_DIR)/5_fill.odb $(SDC) flow/recover.tcl flow/scenes.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
+	$(call update_stamp,$(LAYOUT_DIR)/5_fill.odb $(SDC) flow/recover.tcl flow/scenes.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) CORE_PERIOD_PS=$(CORE_PERIOD_PS) $(LAYOUT_TOOL_TAG))
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/recover.sha256
 	rm -f $@ $(LAYOUT_DIR)/6_final.def
@@ -221,7 +230,7 @@ else
 ECO_START_DIR := $(dir $(ECO_START))
 
 $(LAYOUT_DIR)/eco.sha256: $(ECO_START) FORCE
-	$(call update_stamp,$(ECO_START) $(ECO_START_DIR)3_scan_chains.txt $(SYNTH_NETLIST) $(SDC) flow/eco.tcl flow/scenes.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
+	$(call update_stamp,$(ECO_START) $(ECO_START_DIR)3_scan_chains.txt $(SYNTH_NETLIST) $(SDC) flow/eco.tcl flow/scenes.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) CORE_PERIOD_PS=$(CORE_PERIOD_PS) $(LAYOUT_TOOL_TAG))
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/eco.sha256
 	rm -f $@ $(LAYOUT_DIR)/6_final.def
@@ -298,7 +307,7 @@ VIEWS_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hobby_ilp_$(corner
 views: $(LAYOUT_DIR)/6_final.gds $(VIEWS_LAYOUT) $(VIEWS_TIMING)
 
 $(VIEWS_DIR)/views.sha256: $(LAYOUT_DIR)/6_final.odb FORCE
-	$(call update_stamp,$(LAYOUT_DIR)/6_final.odb $(SDC) $(VIEWS_SDC) flow/views.tcl flow/timing_model.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) $(LAYOUT_TOOL_TAG))
+	$(call update_stamp,$(LAYOUT_DIR)/6_final.odb $(SDC) $(VIEWS_SDC) flow/views.tcl flow/timing_model.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) CORE_PERIOD_PS=$(CORE_PERIOD_PS) $(LAYOUT_TOOL_TAG))
 
 $(VIEWS_LAYOUT) &: $(VIEWS_DIR)/views.sha256
 	rm -f $(VIEWS_LAYOUT)
@@ -329,9 +338,9 @@ check-views:
 # Each netlist shifts a random pattern through every chain: the placed one
 # (scan-sim) and the final one, with its clock trees, hold buffers and
 # threshold swaps (scan-sim-final). Both are written without taps, fillers
-# and decaps. The kit has cell models for its RVT cells only, so the LVT
-# models are made from them by renaming, which is sound because the two
-# differ in timing alone.
+# and decaps. The kit has cell models for its RVT cells only, so the LVT and
+# SLVT models are made from them by renaming, which is sound because the
+# flavours differ in timing alone.
 SCAN_SIM_DIR   := $(BUILD_DIR)/scan_sim
 SCAN_LAYOUT    ?= $(LAYOUT_DIR)/2_place.odb
 SCAN_CHAINS    ?= $(LAYOUT_DIR)/scan_chains.txt
@@ -362,12 +371,14 @@ $(FINAL_NETLIST): $(FINAL_LAYOUT) scripts/scan_shift_sim.tcl
 
 # Arguments: netlist, chain file, run name
 define scan_shift
-	@mkdir -p $(SCAN_SIM_DIR)/lvt
+	@mkdir -p $(SCAN_SIM_DIR)/lvt $(SCAN_SIM_DIR)/slvt
 	@test -n "$(CELL_MODELS)" || { echo "scan-sim: no cell models in $(CELL_MODEL_DIR)"; exit 1; }
 	@for model in $(CELL_MODELS); do \
-	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(SCAN_SIM_DIR)/lvt/$$(basename $$model | sed 's/_RVT_/_LVT_/'); \
+	  name=$$(basename $$model); \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(SCAN_SIM_DIR)/lvt/$$(echo $$name | sed 's/_RVT_/_LVT_/'); \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(SCAN_SIM_DIR)/slvt/$$(echo $$name | sed 's/_RVT_/_SLVT_/'); \
 	done
-	@printf '%s\n' $(CELL_MODELS) $(SCAN_SIM_DIR)/lvt/*.v $(SCAN_MODELS) $(1) \
+	@printf '%s\n' $(CELL_MODELS) $(SCAN_SIM_DIR)/lvt/*.v $(SCAN_SIM_DIR)/slvt/*.v $(SCAN_MODELS) $(1) \
 	  scripts/scan_shift_sim.sv > $(SCAN_SIM_DIR)/files_$(3).f
 	@plusargs=$$(awk '$$2 ~ /^[0-9]+$$/ { count[$$1]++ } \
 	  END { for (chain in count) printf "+length%d=%d ", chain, count[chain] }' $(2)); \
@@ -548,12 +559,12 @@ utilization: $(UTILIZATION_FLOORPLAN) $(UTILIZATION_FINAL)
 SIGNOFF_CONFIG := signoff/hobby_ilp.toml
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_ARGS   ?=
-SIGNOFF_STEPS  := signoff-run pre-recovery-slack recovery-check check-views scan-sim-final xcheck-final layout-check-final vt-mix utilization
+SIGNOFF_STEPS  := signoff-run pre-recovery-slack recovery-check check-views scan-sim-final xcheck-final layout-check-final vt-mix utilization release-sums
 SIGNOFF_VARS   := VT_MIX_LAYOUT=$(LAYOUT_DIR)/6_final.def UTILIZATION_FINAL=$(LAYOUT_DIR)/6_final.def
 
-.PHONY: signoff signoff-run layout-check-final
+.PHONY: signoff signoff-run layout-check-final release-sums
 
-signoff: finish views $(FINAL_NETLIST) eco
+signoff: finish views $(FINAL_NETLIST) eco grade
 	@mkdir -p $(REPORTS_DIR)
 	@rm -f $(REPORTS_DIR)/signoff_command.log
 	@: > $(REPORTS_DIR)/signoff_summary.txt
@@ -569,6 +580,8 @@ signoff: finish views $(FINAL_NETLIST) eco
 	echo "$${verdict:-SIGNOFF verdict missing}" | tee -a $(REPORTS_DIR)/signoff_summary.txt
 	@$(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || \
 	  echo "signoff FAIL eco" >> $(REPORTS_DIR)/signoff_summary.txt
+	@$(MAKE) --no-print-directory grade-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || \
+	  echo "signoff FAIL grade" >> $(REPORTS_DIR)/signoff_summary.txt
 	@! grep -q '^signoff FAIL' $(REPORTS_DIR)/signoff_summary.txt
 
 signoff-run:
@@ -576,6 +589,26 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(REPORTS_DIR)/signoff_command.log 2>&1; status=$$?; \
 	tail -40 $(REPORTS_DIR)/signoff_command.log; \
 	[ $$status -eq 0 ] && tail -n 1 $(REPORTS_DIR)/signoff_command.log | grep -Eq '^SIGNOFF PASS( |$$)'
+
+# Releases 1.0 and 1.1 must rebuild to their released final layouts and
+# netlists, whatever a grade's settings are
+RELEASED_SUMS := runs/released.sha256
+
+release-sums:
+	@failed=0; \
+	while read -r sum path; do \
+	  case "$$sum" in ''|'#'*) continue ;; esac; \
+	  file=$(BUILD_DIR)/$$path; \
+	  if [ ! -f "$$file" ]; then \
+	    echo "release-sums: $$path missing"; failed=1; \
+	  elif [ "$$(sha256sum < $$file | cut -d' ' -f1)" != "$$sum" ]; then \
+	    echo "release-sums: $$path differs from its released sum"; failed=1; \
+	  else \
+	    echo "release-sums: $$path as released"; \
+	  fi; \
+	done < $(RELEASED_SUMS); \
+	if [ $$failed -ne 0 ]; then echo "release-sums: FAIL"; exit 1; fi; \
+	echo "release-sums: pass"
 
 # The floorplan rules and the chain trace on the final layout. A routed
 # layout has no layer file, so the placement's is named, and the routed
@@ -671,6 +704,64 @@ eco-signoff: eco
 	@verdict=$$(grep -h '^SIGNOFF ' $(ECO_DIR)/reports/signoff_command.log 2>/dev/null | tail -1); \
 	echo "eco $${verdict:-SIGNOFF verdict missing}" | tee -a $(ECO_DIR)/reports/signoff_summary.txt
 	@! grep -q '^signoff FAIL' $(ECO_DIR)/reports/signoff_summary.txt
+
+# ============================================================================
+# Speed grade of 1.25 GHz (release 1.2)
+# ============================================================================
+
+# The grade is the release 1.1 sources, built at an 800 ps clk_core period
+# with SLVT cells free for repair, under GRADE_DIR. Its own make takes the
+# period, the flavours and the layout settings; everything else is the flow
+# of release 1.0.
+GRADE_DIR      := $(BUILD_DIR)/g1250
+GRADE_DESIGN   := $(GRADE_DIR)/design.json
+GRADE_CONFIG   := signoff/hobby_ilp_1250.toml
+GRADE_SIGNOFF  := $(BUILD_DIR)/signoff/hobby_ilp_1250
+GRADE_MAKE      = $(MAKE) --no-print-directory DESIGN=$(GRADE_DESIGN) BUILD_DIR=$(GRADE_DIR) \
+                  CORE_PERIOD_PS=800 BENCH_PERIOD_NS=0.800 LAYOUT_VT="RVT LVT SLVT" \
+                  FLOW_SETTINGS=flow/grade_1250.tcl SIGNOFF_CONFIG=$(GRADE_CONFIG) \
+                  CHECK_VIEWS_SIGNOFF=$(GRADE_SIGNOFF) RECOVERY_AFTER=$(GRADE_SIGNOFF)/report.json
+GRADE_SIGNOFF_STEPS := signoff-run pre-recovery-slack recovery-check check-views scan-sim-final \
+                       xcheck-final layout-check-final vt-mix utilization
+GRADE_STEP     ?= synth
+
+.PHONY: grade-sources grade grade-step grade-bench grade-signoff
+
+grade-sources: $(GRADE_DESIGN)
+
+$(GRADE_DIR)/sources.sha256: $(ECO_DESIGN) FORCE
+	$(call update_stamp,$(ECO_DESIGN) scripts/grade_design.py,period=0.800)
+
+$(GRADE_DESIGN): $(GRADE_DIR)/sources.sha256
+	python3 scripts/grade_design.py $(ECO_DESIGN) 0.800 > $@.new
+	mv $@.new $@
+
+# One target of the grade's make, such as GRADE_STEP=place
+grade-step: $(GRADE_DESIGN)
+	$(GRADE_MAKE) $(GRADE_STEP)
+
+grade-bench: $(GRADE_DESIGN)
+	$(GRADE_MAKE) bench
+
+grade: $(GRADE_DESIGN)
+	$(GRADE_MAKE) synth finish views $(GRADE_DIR)/scan_sim/hobby_ilp_final.v
+
+# The frozen check compares the grade with the 1.1 final layout, so the ECO
+# is built first
+grade-signoff: grade eco
+	@mkdir -p $(GRADE_DIR)/reports
+	@: > $(GRADE_DIR)/reports/signoff_summary.txt
+	@for step in $(GRADE_SIGNOFF_STEPS); do \
+	  if $(GRADE_MAKE) $$step SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(GRADE_DIR)/reports/$$step.log 2>&1; then \
+	    echo "signoff pass grade $$step" | tee -a $(GRADE_DIR)/reports/signoff_summary.txt; \
+	  else \
+	    tail -30 $(GRADE_DIR)/reports/$$step.log; \
+	    echo "signoff FAIL grade $$step" | tee -a $(GRADE_DIR)/reports/signoff_summary.txt; \
+	  fi; \
+	done
+	@verdict=$$(grep -h '^SIGNOFF ' $(GRADE_DIR)/reports/signoff_command.log 2>/dev/null | tail -1); \
+	echo "grade $${verdict:-SIGNOFF verdict missing}" | tee -a $(GRADE_DIR)/reports/signoff_summary.txt
+	@! grep -q '^signoff FAIL' $(GRADE_DIR)/reports/signoff_summary.txt
 
 # ============================================================================
 # Release

@@ -995,7 +995,7 @@ def main():
                 text = run_tool(["openroad", "-no_init", "-no_splash", "-exit", "-threads", args.threads,
                                  str(REPO / "scripts/check_views_flat.tcl")], log,
                                 {"VIEWS_DIR": str(context["views"]), "WORK_DIR": str(context["work"]),
-                                 "CORNER": corner, "VT_LIST": "RVT LVT"})
+                                 "CORNER": corner, "VT_LIST": "RVT LVT SLVT"})
                 if f"check_views: flat {corner} done" not in text:
                     raise CheckError(f"{log}: the run did not finish")
                 flat = {"messages": sdc_messages(text, log), "worst": {}, "arrival": {}}
