@@ -16,7 +16,8 @@ testbench run or flow step that covers it. The testbench runs are named as in
 the testbench's run list. Findings E1 and E2 came after release 1.0 and are
 fixed in release 1.1 by a functional ECO (Interface specification, section
 8.3). E1 was raised against the released block, and E2 was found while the fix
-was worked out.
+was worked out. Findings G1 to G4 were raised against the plan of the 1.25 GHz grade
+(Implementation plan, section 9) and are fixed in that plan.
 
 .. table:: Review findings
 
@@ -77,4 +78,21 @@ was worked out.
                     interrupt was lost at random when the clear followed.        bit when the write completes. LATE reaches pclk through a    before and after the clear's
                                                                                  register one cycle behind the flag, as the error condition   cycle)
                                                                                  does.
+   G1     Major     The west and east ports had 480 and 440 ps. The 1.1 path     About 390 ps (west) and 350 ps (east) are budgeted. Hold     The grade's placed and signed-
+                    from ``px_valid`` to the input buffer's enables, +35.9 ps    repair is kept off the valid inputs' paths, so the hold      off port paths at SS, with the
+                    at 889 ps, has about -53 ps at 800 ps, because uncertainty,  delay of ``px_data`` goes onto its own branches, and setup   ``px_valid`` path before and
+                    setup and the capture clock take about 90 ps and four        repair splits the valid fan-out of 46.                       after
+                    ``px_data`` hold buffers sit on its D segment.
+   G2     Major     A pipeline stage was budgeted against the 1,280-cycle slot.  Added cycles are budgeted against the 10 cycles left in the  The worst-case block (157
+                    The worst-case interval is 590 cycles in 33 slots of 12      worst-case interval, and the plan restates the interval for  words, first of a block row at
+                    cycles, so a stage that pushes a ring row past its slot      the grade.                                                   step 16) in the workload run,
+                    gives 602, while the workload run reads 576 plus the stage                                                                reporting the interval
+                    and passes.
+   G3     Major     The outline holds 52% starting utilization within half a     Cells at the floorplan are held to about 7,450 um2, the      The floorplan check and the
+                    point only, 142 um2 of cells, and a mid-tree cut of the      speed comes mainly from work after the floorplan, and every  utilization script on the
+                    vertical product adds about 280 um2 (52.93%).                netlist change counts against that area.                     grade's floorplan
+   G4     Major     A grade setting that reached the 1.0 flow would change its   The grade's settings live in their own file or in variables  ``make release-sums`` in
+                    final DEF, and both release configurations would still       whose defaults build 1.0, and ``make signoff`` fails when    ``make signoff``, seen to fail
+                    pass, since the record check allows 2% of the period and     1.0 or 1.1 does not rebuild to its released final DEF and    on a moved pin
+                    the 1.1 frozen check compares with the rebuilt 1.0 DEF.      netlist.
    =====  ========  ===========================================================  ===========================================================  ==============================

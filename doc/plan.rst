@@ -509,3 +509,165 @@ Ports, pins and their order, the outline, the clock tree and the placement of
 every 1.0 cell are held. The ``frozen`` check leaves fill cells out, and its
 one exception is the new register, which is one more sink on an existing
 clock leaf.
+
+9 Speed grade at 1.25 GHz
+=========================
+
+9.1 Targets
+-----------
+
+The grade runs clk_core at 800 ps at SS, 0.63 V and 100 C, with the same
+uncertainties, derates and hold at FF. It carries the function of release
+1.1 at the ports, bit for bit, with ``SAD_COLUMNS`` = 9. Every other target of
+the specification holds, and the grade replaces 1.1 in the SoC floorplan: the
+outline, the pin names, edges, layers, positions and order, and the memory
+edges are those of the 1.1 final layout. The grade is built from the 1.1
+sources by its own make under ``build/g1250`` and signed off under the
+configuration ``hobby_ilp_1250``.
+
+The 1.1 final layout was timed at 800 ps on its own sign-off parasitics
+before any grade work (runs record 011). Its worst setup slack at SS was
+-63.3 ps, with 1,132 failing endpoints, 229 of them by more than 40 ps, and
+-29.2 ns of total negative slack. Half of them are in the SAD columns and
+their row sums, and most of the rest in the upsampler's tap products and
+phase selects. The west inputs read
+-54.0 ps and the memory write inputs -36.6 ps.
+
+9.2 Budgets
+-----------
+
+The budgets below follow section 7.1 at 800 ps. A register path loses 27 ps
+of uncertainty, about 30 ps of setup and 13 ps of clock on the worst 1.1 path
+(the vertical tap product), which leaves about 729 ps for logic and wire. The
+same path takes 793 ps derated in 1.1, so it is 64 ps short, and many paths
+lie within 20 ps of it.
+
+.. table:: Setup budgets at 800 ps, SS
+
+   ==================================  ==========  ==========  ===================
+   Path                                1.1 budget  Grade       1.1 layout at 800
+   ==================================  ==========  ==========  ===================
+   Register to register                818 ps      729 ps      -63.3 ps
+   West input to register              479 ps      390 ps      -54.0 ps
+   Register to east output             439 ps      350 ps      +191.1 ps
+   Register to memory input            see 9.6     see 9.6     -36.6 ps
+   Memory output to register           see 9.6     see 9.6     +478.0 ps
+   ==================================  ==========  ==========  ===================
+
+The speed comes from work after the floorplan. Synthesis is given the 800 ps
+period, and placement, the tree and routing repair with SLVT cells allowed
+(section 9.8), sizing and buffering. The RTL is not changed, so the tables of
+sections 2.1 and 2.2 stand.
+
+9.3 Block interval
+------------------
+
+No pipeline stage is added, so the worst-case interval stays at 590 cycles
+(section 2.1) with 10 cycles left under 600. A stage on the chain from a token
+through the passes to admission would count against those 10 cycles, and one
+that moved a ring row past its 12-cycle slot would add a whole slot and give
+602. The workload run measures 576 cycles, so the release 1.1 testbench adds
+the worst-case block (157 words, the first of a block row at step 16) to the
+workload run, and its measured interval is the grade's figure.
+
+9.4 Area
+--------
+
+The outline keeps 52% starting utilization within the floorplan check's half
+point, so the cells at the floorplan, with flip-flops at their scan twins'
+area, may take at most 7,451 um2 against 1.1's 7,308 um2. A synthesis of the
+1.1 sources at 800 ps gave 41,306 cells and 62.5 um2 more than at 889 ps
+(runs record 011), which puts the floorplan at about 7,371 um2 (52.25%).
+Every later change of the netlist before the floorplan counts against the
+80 um2 left.
+
+9.5 Clock tree
+--------------
+
+The tree drives the same sinks in the same outline as in 1.1: 11,203
+registers on the two clocks, 30 clock gates and 9 memory clock pins. The
+builder clusters about 20 registers on a leaf buffer, which gives about 560
+leaves, and fanouts of 4 to 6 above them take 4 levels to the root buffer.
+The gated branches add 2 or 3 levels below their gates, and the free branches
+are padded to match, so registers sit 7 or 8 cells below the port. At about
+45 ps a level at SS that is 340 ps of insertion, as in 1.1 (341 ps mean at
+SS). The skew bound stays at 30 ps, since a 20 ps bound changed nothing in
+runs record 006 and the worst path's clock costs only 13 ps, so a shallower
+tree gains little. The grade reports levels, buffers, mean insertion and
+register skew against 1.1's 7 to 8 levels, 341 ps and 32 ps.
+
+9.6 Memory clocks
+-----------------
+
+The memory clock buffers stay fed two levels above the nearest register leaf,
+which clocks the memories 80 to 110 ps ahead of their write data's registers
+at SS. Three checks bind the choice:
+
+- Read captures have 478 ps at 800 ps on the 1.1 layout, so any advance up
+  to that is free for them.
+- Write-input setup reads -36.6 ps at 800 ps. The worst path runs from the
+  window buffer through five small buffers and inverters over 100 fF of wire
+  to the far side of the source memory, with slews of up to 190 ps, because
+  repair left it alone with 52 ps in hand at 889 ps. Repair at 800 ps sizes
+  these buffers, which gives back far more than the 37 ps.
+- Write-input hold needs 50 ps at every corner. On the 1.1 layout the worst
+  memory input had 17.4 ps of hold slack at FF with no hold buffer.
+
+Feeding the buffers one level lower would give back about 55 ps of write
+setup for about 260 more hold buffers (runs record 006), so it is kept in
+hand for the case where sizing does not close the write paths. These paths
+rest on the typical-only memory views and are estimates.
+
+9.7 Ports
+---------
+
+The worst west input runs from ``px_valid`` through its port buffer and four
+gates to an inverter with a fanout of 46, then an AO332 at the input buffer's
+D pin and four hold buffers behind it. Those buffers serve the hold of the
+``px_data`` bit that the AO332 also takes, and cost about 130 ps at SS on the
+valid path. The grade keeps hold repair off every net of the paths from
+``px_valid`` and ``tok_valid`` to their registers, so that the hold delay
+goes onto the data branches ahead of the AO332, and leaves the valid
+fan-out to setup repair, which splits it. The ready outputs stay forced low
+by reset, as in 1.1. The east outputs keep 191 ps over their budget.
+
+9.8 Threshold voltages
+----------------------
+
+Synthesis maps to RVT and LVT as before. Placement repair may swap cells to
+faster flavours as one of its moves, and the tree and routing stages' repair
+may too, with SLVT cells now allowed. SLVT thus goes only where a path
+misses, on the critical cones of the SAD columns and the upsampler products.
+Those cones hold a few thousand cells, against the specification's 32% share
+of about 48,000. The recovery stage then runs twice, SLVT to LVT and then LVT
+to RVT, under the rules of section 7.3, so that every cell off the paths near
+each check's worst slack steps back to RVT. The RVT share must stay at 30% or
+more. Leakage at SS, TT and FF is recorded before and after recovery, and
+sign-off's slack figures before and after recovery are compared as for 1.0.
+
+9.9 Hold
+--------
+
+Hold is repaired with the margins of section 7.2, 5 ps at the tree stage and
+10 ps on global routes, at FF in both modes. The grade's hold census counts
+the hold buffers by cause against 1.1's 2,389, the ports' among them.
+
+9.10 Supply drop
+----------------
+
+Sign-off's static drop takes the memory powers of the specification, stated
+for 1.125 GHz, and the logic power of the grade's own workload at 800 ps. The
+memory share is scaled by 1.25 / 1.125 as an estimate: the grade's drop is
+taken as sign-off's drop times (1 + 0.111 x memory power / total power). On
+1.1's figures (74.4 mW of 87.3 mW in the memories, 2.47%) and with the logic
+power scaled by the clock, that gives about 2.74%, under the 3% limit.
+
+9.11 Releases kept
+------------------
+
+Releases 1.0 and 1.1 are rebuilt by the same flow. The grade's period comes
+from ``CORE_PERIOD_PS`` (889 ps unless given), its flavours from the grade's
+make, and its layout settings from its own file (``flow/grade_1250.tcl``).
+Every stage takes its 1.0 default where that file names nothing. ``make
+signoff`` compares the rebuilt 1.0 and 1.1 final DEFs and netlists with their
+released SHA-256 sums and fails on any difference.
