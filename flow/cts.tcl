@@ -224,7 +224,11 @@ set hold_margin [setting cts_hold_margin 5]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -max_passes 10
+set hold_off_nets [keep_hold_off [setting hold_off_inputs {}]]
 repair_timing -hold -hold_margin $hold_margin
+foreach net $hold_off_nets {
+  $net setDoNotTouch 0
+}
 
 # ----------------------------------------------------------------------------
 # Detailed placement

@@ -11,3 +11,6 @@ set setting(memory_tap_levels) 2
 
 # Recovery, from SLVT through LVT to RVT
 set setting(recover_pairs) {SL L L R}
+
+# Hold repair, off the valid inputs' setup paths
+set setting(hold_off_inputs) {px_valid tok_valid}

@@ -61,7 +61,11 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -max_passes 10
+  set hold_off_nets [keep_hold_off [setting hold_off_inputs {}]]
   repair_timing -hold -hold_margin $hold_margin
+  foreach net $hold_off_nets {
+    $net setDoNotTouch 0
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $build_dir/4_congestion_repair.rpt

@@ -41,6 +41,33 @@ proc add_shift_mode {sdc_file} {
   set_mode func
 }
 
+# Hold repair may not buffer the nets on setup paths from these inputs, so
+# that the hold delay of the data that join them goes onto the data's own
+# branches. The nets that it marks are returned, to be freed after repair.
+proc keep_hold_off {ports} {
+  set block [ord::get_db_block]
+  set marked {}
+  foreach port $ports {
+    foreach path [find_timing_paths -from [get_ports $port] -path_delay max -scenes SS \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          set net [[$block findBTerm [get_full_name $pin]] getNet]
+        } else {
+          set net [$block findNet [get_full_name [get_property $pin net]]]
+        }
+        if {$net ne "NULL" && ![$net isDoNotTouch]} {
+          $net setDoNotTouch 1
+          lappend marked $net
+        }
+      }
+    }
+  }
+  puts "keep_hold_off: [llength $marked] nets on paths from [join $ports {, }] kept from hold repair"
+  return $marked
+}
+
 # Stage report: a short summary in the log and the paths in a file
 proc write_stage_report {report} {
   report_checks -path_delay max -scenes SS -format slack_only
