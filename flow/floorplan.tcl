@@ -261,18 +261,58 @@ set west_pins  [get_ports {px_* tok_*}]
 set east_pins  [get_ports {res_*}]
 set south_pins [get_ports {clk_core pclk rst_core_n presetn apb_* irq scan_*}]
 
-set_io_pin_constraint -pin_names $west_pins  -region left:*
-set_io_pin_constraint -pin_names $east_pins  -region right:*
-set_io_pin_constraint -pin_names $south_pins -region bottom:*
+# A grade that replaces an earlier release takes every signal pin of that
+# release's layout (PIN_SOURCE) as it stands: layer, position and size.
+set pin_source [expr {[info exists ::env(PIN_SOURCE)] ? $::env(PIN_SOURCE) : ""}]
 
-place_pin -pin_name clk_core -layer $pin_layer_vertical \
-  -location [list [snap $clock_pin_x 0.048] 0] -pin_size {0.024 0.216} \
-  -force_to_die_boundary
+if {$pin_source eq ""} {
+  set_io_pin_constraint -pin_names $west_pins  -region left:*
+  set_io_pin_constraint -pin_names $east_pins  -region right:*
+  set_io_pin_constraint -pin_names $south_pins -region bottom:*
 
-place_pins \
-  -hor_layers $pin_layer_horizontal \
-  -ver_layers $pin_layer_vertical \
-  {*}$pin_exclusions
+  place_pin -pin_name clk_core -layer $pin_layer_vertical \
+    -location [list [snap $clock_pin_x 0.048] 0] -pin_size {0.024 0.216} \
+    -force_to_die_boundary
+
+  place_pins \
+    -hor_layers $pin_layer_horizontal \
+    -ver_layers $pin_layer_vertical \
+    {*}$pin_exclusions
+} else {
+  set source [open $pin_source]
+  set text [read $source]
+  close $source
+  if {![regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> pin_section]
+      || ![regexp {UNITS DISTANCE MICRONS ([0-9]+) ;} $text -> source_dbu]} {
+    error "Floorplan: no PINS section or units in $pin_source"
+  }
+
+  set copied 0
+  foreach entry [lrange [split [string map {"\n    - " "\x01"} $pin_section] "\x01"] 1 end] {
+    if {![regexp {^(\S+) .*USE SIGNAL} $entry -> name]} {
+      continue
+    }
+    if {![regexp {LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \).*(?:PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \) N ;} \
+            $entry -> layer x1 y1 x2 y2 x y]} {
+      error "Floorplan: pin $name of $pin_source is not one north-facing shape"
+    }
+    set scale [expr {1.0 / $source_dbu}]
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x + ($x1 + $x2) / 2.0) * $scale}] [expr {($y + ($y1 + $y2) / 2.0) * $scale}]] \
+      -pin_size [list [expr {($x2 - $x1) * $scale}] [expr {($y2 - $y1) * $scale}]]
+    incr copied
+  }
+  set ports 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr ports
+    }
+  }
+  if {$copied != $ports} {
+    error "Floorplan: $copied signal pins copied from $pin_source for $ports ports"
+  }
+  puts "Floorplan: $copied pins as in $pin_source"
+}
 
 # ----------------------------------------------------------------------------
 # Results
