@@ -161,10 +161,12 @@ bench-columns:
 #   VT_LIST      threshold flavours of the views, as synthesis maps to them
 #                and as a grade adds for repair
 #   FLOW_SETTINGS  a grade's layout settings, none for release 1.0
+#   PIN_SOURCE   a layout whose pins the floorplan takes, none for 1.0
 LAYOUT_DIR    := $(BUILD_DIR)/pnr
 LAYOUT_VT     ?= RVT LVT
+PIN_SOURCE    ?=
 LAYOUT_ENV     = BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(SDC) \
-                 NUM_THREADS=$(NUM_THREADS) VT_LIST="$(LAYOUT_VT)"
+                 NUM_THREADS=$(NUM_THREADS) VT_LIST="$(LAYOUT_VT)" PIN_SOURCE=$(PIN_SOURCE)
 LAYOUT_INPUTS := flow/platform.tcl tools/tools.mk $(FLOW_SETTINGS)
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -172,7 +174,7 @@ floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_place.odb
 
 $(LAYOUT_DIR)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
-	$(call update_stamp,$(SYNTH_NETLIST) $(SDC) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_INPUTS),$(LAYOUT_VT) CORE_PERIOD_PS=$(CORE_PERIOD_PS) $(LAYOUT_TOOL_TAG))
+	$(call update_stamp,$(SYNTH_NETLIST) $(SDC) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(PIN_SOURCE) $(LAYOUT_INPUTS),$(LAYOUT_VT) CORE_PERIOD_PS=$(CORE_PERIOD_PS) $(LAYOUT_TOOL_TAG))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/floorplan.sha256
 	rm -f $@
@@ -709,17 +711,20 @@ eco-signoff: eco
 # Speed grade of 1.25 GHz (release 1.2)
 # ============================================================================
 
-# The grade is the release 1.1 sources, built at an 800 ps clk_core period
-# with SLVT cells free for repair, under GRADE_DIR. Its own make takes the
-# period, the flavours and the layout settings; everything else is the flow
-# of release 1.0.
+# The grade is the release 1.1 sources with the patches in grade/, built at
+# an 800 ps clk_core period with SLVT cells free for repair, under GRADE_DIR.
+# Its own make takes the period, the flavours, the layout settings and the
+# pins of the 1.1 final layout; everything else is the flow of release 1.0.
 GRADE_DIR      := $(BUILD_DIR)/g1250
+GRADE_SOURCE   := $(GRADE_DIR)/src
 GRADE_DESIGN   := $(GRADE_DIR)/design.json
+GRADE_PATCHES  := $(sort $(wildcard grade/*.patch))
 GRADE_CONFIG   := signoff/hobby_ilp_1250.toml
 GRADE_SIGNOFF  := $(BUILD_DIR)/signoff/hobby_ilp_1250
+GRADE_PINS     := $(ECO_DIR)/pnr/6_final.def
 GRADE_MAKE      = $(MAKE) --no-print-directory DESIGN=$(GRADE_DESIGN) BUILD_DIR=$(GRADE_DIR) \
                   CORE_PERIOD_PS=800 BENCH_PERIOD_NS=0.800 LAYOUT_VT="RVT LVT SLVT" \
-                  FLOW_SETTINGS=flow/grade_1250.tcl SIGNOFF_CONFIG=$(GRADE_CONFIG) \
+                  FLOW_SETTINGS=flow/grade_1250.tcl PIN_SOURCE=$(GRADE_PINS) SIGNOFF_CONFIG=$(GRADE_CONFIG) \
                   CHECK_VIEWS_SIGNOFF=$(GRADE_SIGNOFF) RECOVERY_AFTER=$(GRADE_SIGNOFF)/report.json
 GRADE_SIGNOFF_STEPS := signoff-run pre-recovery-slack recovery-check check-views scan-sim-final \
                        xcheck-final layout-check-final vt-mix utilization
@@ -730,10 +735,18 @@ GRADE_STEP     ?= synth
 grade-sources: $(GRADE_DESIGN)
 
 $(GRADE_DIR)/sources.sha256: $(ECO_DESIGN) FORCE
-	$(call update_stamp,$(ECO_DESIGN) scripts/grade_design.py,period=0.800)
+	$(call update_stamp,$(ECO_PATCHES) $(GRADE_PATCHES) $(ECO_COPIED) $(DESIGN) scripts/eco_design.py scripts/grade_design.py,period=0.800)
 
 $(GRADE_DESIGN): $(GRADE_DIR)/sources.sha256
-	python3 scripts/grade_design.py $(ECO_DESIGN) 0.800 > $@.new
+	rm -rf $(GRADE_SOURCE) $@
+	mkdir -p $(GRADE_SOURCE)
+	cp -r $(ECO_SOURCE)/. $(GRADE_SOURCE)/
+	@for patch in $(GRADE_PATCHES); do \
+	  echo "patch $$patch"; patch -p1 -s -d $(GRADE_SOURCE) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(DESIGN) $(GRADE_SOURCE) > $@.sources
+	python3 scripts/grade_design.py $@.sources 0.800 > $@.new
+	rm $@.sources
 	mv $@.new $@
 
 # One target of the grade's make, such as GRADE_STEP=place
@@ -743,7 +756,7 @@ grade-step: $(GRADE_DESIGN)
 grade-bench: $(GRADE_DESIGN)
 	$(GRADE_MAKE) bench
 
-grade: $(GRADE_DESIGN)
+grade: $(GRADE_DESIGN) eco
 	$(GRADE_MAKE) synth finish views $(GRADE_DIR)/scan_sim/hobby_ilp_final.v
 
 # The frozen check compares the grade with the 1.1 final layout, so the ECO

@@ -662,7 +662,30 @@ taken as sign-off's drop times (1 + 0.111 x memory power / total power). On
 1.1's figures (74.4 mW of 87.3 mW in the memories, 2.47%) and with the logic
 power scaled by the clock, that gives about 2.74%, under the 3% limit.
 
-9.11 Releases kept
+9.11 Kernel access after a frame start
+--------------------------------------
+
+The testbench's ``core_reset`` run starts an idle frame start, holds a kernel
+read behind it, and asks that ``irq`` already show FRAME_DONE when the read's
+response comes. The 1.1 RTL passes at 889 ps but failed at 800 ps with every
+seed tried (runs record 012). The core performs the held access four clk_core
+cycles after it raises the frame start's acknowledge, and the two
+acknowledges cross to pclk through synchronizers of their own. At 800 ps the
+four cycles (3.2 ns) fall within one pclk period, so both are seen at the
+same pclk edge. FRAME_DONE is then set one pclk cycle later and ``irq`` one
+more, while the read completes in the first of those cycles.
+
+The grade's RTL patch (``grade/rtl.patch``, on the 1.1 sources) lets a kernel
+access complete only once the frame request has dropped, which happens in the
+pclk cycle in which FRAME_DONE is set. The response then comes with ``irq``
+high at any ratio of the clocks, and the order is now stated in the Interface
+specification, section 8.3. The change is one more input to the pclk-side
+completion term. It adds no clk_core cycle, so the interval table of section
+2.1 stands, and less than 1 um2 of cells. A kernel access held by a frame
+start takes at most one more pclk cycle, and one that no frame start holds
+is unchanged.
+
+9.12 Releases kept
 ------------------
 
 Releases 1.0 and 1.1 are rebuilt by the same flow. The grade's period comes
