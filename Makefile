@@ -21,7 +21,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth equivalence floorplan place cts route finish views bench ci clean FORCE
-.PHONY: ci-eco-model ci-eco-function ci-model ci-function ci-synth ci-equivalence ci-floorplan ci-place ci-layout-check ci-equivalence-place ci-early equivalence-place
+.PHONY: ci-grade-function ci-eco-model ci-eco-function ci-model ci-function ci-synth ci-equivalence ci-floorplan ci-place ci-layout-check ci-equivalence-place ci-early equivalence-place
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -802,7 +802,7 @@ release:
 # Each step runs even when an earlier one failed, and leaves one line in the
 # summary. The flow is taken through placement on every landing.
 CI_DIR   := $(BUILD_DIR)/ci
-CI_STEPS := model function synth equivalence floorplan place layout-check equivalence-place early eco-model eco-function
+CI_STEPS := model function synth equivalence floorplan place layout-check equivalence-place early eco-model eco-function grade-function
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -832,6 +832,10 @@ ci-eco-model: eco-model
 
 ci-eco-function: eco-sources
 	signoff run $(ECO_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(NUM_THREADS) --out $(BUILD_DIR)/signoff/eco_function
+
+# The 1.25 GHz grade: the function checks of its patched RTL at 800 ps
+ci-grade-function: grade-sources
+	signoff run $(GRADE_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(NUM_THREADS) --out $(BUILD_DIR)/signoff/grade_function
 
 ci-synth: synth
 

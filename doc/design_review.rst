@@ -17,7 +17,9 @@ the testbench's run list. Findings E1 and E2 came after release 1.0 and are
 fixed in release 1.1 by a functional ECO (Interface specification, section
 8.3). E1 was raised against the released block, and E2 was found while the fix
 was worked out. Findings G1 to G4 were raised against the plan of the 1.25 GHz grade
-(Implementation plan, section 9) and are fixed in that plan.
+(Implementation plan, section 9) and are fixed in that plan. G5 to G9 came from
+the review of that plan's RTL change (section 9.11), made on the requirements,
+the plan and the interface specification only.
 
 .. table:: Review findings
 
@@ -95,4 +97,21 @@ was worked out. Findings G1 to G4 were raised against the plan of the 1.25 GHz g
                     final DEF, and both release configurations would still       whose defaults build 1.0, and ``make signoff`` fails when    ``make signoff``, seen to fail
                     pass, since the record check allows 2% of the period and     1.0 or 1.1 does not rebuild to its released final DEF and    on a moved pin
                     the 1.1 frozen check compares with the rebuilt 1.0 DEF.      netlist.
+   G5     Major     Read as one completion term with the core reset in it, the   No change. The completion with pslverr while the core is     Runs ``core_reset`` (access
+                    new input would also delay the pslverr completion of an      seen in reset is a term of its own, ahead of the new one,    held by a frame start drain,
+                    access behind a frame start, so a minimum core reset could   and is unchanged. The plan now says so.                      pslverr) and ``apb_reset`` on
+                    end before the request dropped and the core would perform                                                                 the grade's RTL and netlists
+                    an access that software saw fail.
+   G6     Major     The plan and the specification blamed the 800 ps period. At  The specification says that releases 1.0 and 1.1 do not      Specification section 8.3;
+                    889 ps the four cycles take 3.56 ns, also under one pclk     guarantee the order, and the plan gives the phase as the     runs record 012
+                    period, so both acknowledges meet at one pclk edge at about  cause.
+                    29% of phases.
+   G7     Minor     The new rule read without conditions, but a frame start      The rule covers a frame start that completes with            Specification sections 8.3 and
+                    withdrawn by either reset sets no FRAME_DONE, and irq shows  FRAME_DONE, and irq only when FRAME_DONE is enabled.         11
+                    FRAME_DONE only when it is enabled.
+   G8     Minor     The area bound of 7,451 um2 gives 52.501% and fails the      The plan states 7,450 um2 and 79 um2 of headroom.            Utilization script on the
+                    floorplan check. The true bound is 7,450.4 um2.                                                                           grade's floorplan
+   G9     Minor     The specification's memory powers add up to 46 mW, not the   The plan names sign-off's memory figure as the one used and  Sign-off's ``ir`` check on the
+                    74.4 mW used for the drop estimate, which leaves less room   says that the grade's own drop decides.                      grade and the scaled estimate
+                    for logic power before 3%.                                                                                                in its run record
    =====  ========  ===========================================================  ===========================================================  ==============================

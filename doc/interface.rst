@@ -339,10 +339,13 @@ in KDATA0 and KDATA1. KCMD values 0 and 3 complete at once and do nothing. Kerne
 frame-start request until the phase-table copy has ended, so a kernel write
 issued during a frame start never changes the frame that is starting. A kernel
 write that completed before a frame start was requested is seen by its copy.
-A kernel access held by a frame start completes only after IRQ_STATUS.FRAME_DONE
-is set and ``irq`` shows it, at any ratio of the two clocks. Releases 1.0 and
-1.1 give this order only at their 889 ps clk_core period, and the 1.25 GHz
-grade gives it by design.
+A kernel access held by a frame start that completes with FRAME_DONE ends
+only after IRQ_STATUS.FRAME_DONE is set and, if that bit is enabled, after
+``irq`` shows it, at any phase and ratio of the two clocks. Releases 1.0 and
+1.1 do not guarantee this order, which depends there on the phase of the
+clocks, and the 1.25 GHz grade gives it by design. A frame start withdrawn
+by a reset sets no FRAME_DONE, and an access that a core reset ends still
+completes with ``apb_pslverr`` as the core reset is seen.
 
 A STATUS read holds ``apb_pready`` low while the core takes a snapshot of its
 status in one clk_core cycle, which takes four wait states with an idle core.
@@ -478,7 +481,7 @@ address or resource. Each case is also stated in its own section.
    Stream write and search read on one SRAM        The read is served. The word waits in the input buffer, and ``px_ready`` may fall
    Base word and the horizontal pass               Base words of a block are taken only after the passes of the block before have read the region
    Kernel access and phase-table copy              The access waits until the copy has ended, so it never changes the frame that is starting
-   Kernel access and FRAME_DONE                    An access held by a frame start completes after FRAME_DONE is set and ``irq`` shows it
+   Kernel access and FRAME_DONE                    An access held by a frame start ends after its FRAME_DONE is set and shown on ``irq``
    Kernel write and a later frame start            A write that completed before the frame start was requested is seen by the copy
    Frame start and a block in flight               Admission closes at once, and the blocks in flight leave at their slots first
    Token offer and core reset                      No token is taken at or after the edge at which the synchronized reset takes hold

@@ -575,11 +575,11 @@ workload run, and its measured interval is the grade's figure.
 
 The outline keeps 52% starting utilization within the floorplan check's half
 point, so the cells at the floorplan, with flip-flops at their scan twins'
-area, may take at most 7,451 um2 against 1.1's 7,308 um2. A synthesis of the
+area, may take at most 7,450 um2 against 1.1's 7,308 um2. A synthesis of the
 1.1 sources at 800 ps gave 41,306 cells and 62.5 um2 more than at 889 ps
 (runs record 011), which puts the floorplan at about 7,371 um2 (52.25%).
 Every later change of the netlist before the floorplan counts against the
-80 um2 left.
+79 um2 left.
 
 9.5 Clock tree
 --------------
@@ -658,9 +658,13 @@ the hold buffers by cause against 1.1's 2,389, the ports' among them.
 Sign-off's static drop takes the memory powers of the specification, stated
 for 1.125 GHz, and the logic power of the grade's own workload at 800 ps. The
 memory share is scaled by 1.25 / 1.125 as an estimate: the grade's drop is
-taken as sign-off's drop times (1 + 0.111 x memory power / total power). On
-1.1's figures (74.4 mW of 87.3 mW in the memories, 2.47%) and with the logic
-power scaled by the clock, that gives about 2.74%, under the 3% limit.
+taken as sign-off's drop times (1 + 0.111 x memory power / total power), with
+sign-off's own memory power figure. On 1.1's figures (74.4 mW of 87.3 mW in
+the memories, 2.47%) and with the logic power scaled by the clock, that gives
+about 2.74%, under the 3% limit. The memory powers that the specification
+states add up to 46 mW, and sign-off's memory figure also holds the
+memories' Liberty power. Either way the margin to 3% is small, so the grade's
+own figure decides.
 
 9.11 Kernel access after a frame start
 --------------------------------------
@@ -670,20 +674,26 @@ read behind it, and asks that ``irq`` already show FRAME_DONE when the read's
 response comes. The 1.1 RTL passes at 889 ps but failed at 800 ps with every
 seed tried (runs record 012). The core performs the held access four clk_core
 cycles after it raises the frame start's acknowledge, and the two
-acknowledges cross to pclk through synchronizers of their own. At 800 ps the
-four cycles (3.2 ns) fall within one pclk period, so both are seen at the
-same pclk edge. FRAME_DONE is then set one pclk cycle later and ``irq`` one
-more, while the read completes in the first of those cycles.
+acknowledges cross to pclk through synchronizers of their own. The four
+cycles (3.2 ns at 800 ps, 3.56 ns at 889 ps) are shorter than a pclk period,
+so at about a third of the phases of the two clocks, at either period, both
+are seen at the same pclk edge. FRAME_DONE is then set one pclk cycle later
+and ``irq`` one more, while the read completes in the first of those cycles.
+The testbench's clocks meet at such a phase at 800 ps and not at 889 ps, so
+releases 1.0 and 1.1 never guaranteed the order either.
 
 The grade's RTL patch (``grade/rtl.patch``, on the 1.1 sources) lets a kernel
 access complete only once the frame request has dropped, which happens in the
 pclk cycle in which FRAME_DONE is set. The response then comes with ``irq``
-high at any ratio of the clocks, and the order is now stated in the Interface
-specification, section 8.3. The change is one more input to the pclk-side
-completion term. It adds no clk_core cycle, so the interval table of section
-2.1 stands, and less than 1 um2 of cells. A kernel access held by a frame
-start takes at most one more pclk cycle, and one that no frame start holds
-is unchanged.
+high at any phase and ratio of the clocks, and the order is now stated in the
+Interface specification, section 8.3. The change is one more input to the
+pclk-side completion term. The completion with ``apb_pslverr`` while the core
+is seen in reset is a term of its own and is unchanged. The change adds no
+clk_core cycle, so the interval table of section 2.1 stands. The patched
+netlist's floorplan came to 7,393.1 um2 against 7,386.3 um2 for the unpatched
+one (runs record 012), because synthesis maps the changed logic a little
+differently. A kernel access held by a frame start takes at most one more
+pclk cycle, and one that no frame start holds is unchanged.
 
 9.12 Releases kept
 ------------------

@@ -71,6 +71,6 @@ byte, with the constraints' period taken from ``CORE_PERIOD_PS``.
    ===================================  ==========  ==========
 
 The 62.5 um2 of the 800 ps netlist put its floorplan at about 7,371 um2 of
-cells (52.25%), within the 7,451 um2 that the floorplan check's half point
+cells (52.25%), within the 7,450 um2 that the floorplan check's half point
 allows. The grade is synthesized at 800 ps. The memory figures rest on the
 typical-only memory views and are estimates.
