@@ -725,12 +725,19 @@ GRADE_PINS     := $(ECO_DIR)/pnr/6_final.def
 GRADE_MAKE      = $(MAKE) --no-print-directory DESIGN=$(GRADE_DESIGN) BUILD_DIR=$(GRADE_DIR) \
                   CORE_PERIOD_PS=800 BENCH_PERIOD_NS=0.800 LAYOUT_VT="RVT LVT SLVT" \
                   FLOW_SETTINGS=flow/grade_1250.tcl PIN_SOURCE=$(GRADE_PINS) SIGNOFF_CONFIG=$(GRADE_CONFIG) \
-                  CHECK_VIEWS_SIGNOFF=$(GRADE_SIGNOFF) RECOVERY_AFTER=$(GRADE_SIGNOFF)/report.json
-GRADE_SIGNOFF_STEPS := signoff-run pre-recovery-slack recovery-check check-views scan-sim-final \
+                  CHECK_VIEWS_SIGNOFF=$(GRADE_SIGNOFF) RECOVERY_AFTER=$(GRADE_SIGNOFF)/report.json \
+                  LEF_REFERENCE=$(ECO_DIR)/views/hobby_ilp.lef
+GRADE_SIGNOFF_STEPS := signoff-run pre-recovery-slack recovery-check check-views lef-pins scan-sim-final \
                        xcheck-final layout-check-final vt-mix utilization
 GRADE_STEP     ?= synth
 
-.PHONY: grade-sources grade grade-step grade-bench grade-signoff
+.PHONY: grade-sources grade grade-step grade-bench grade-signoff lef-pins
+
+# The grade's abstract must keep the size and pins of the 1.1 abstract
+LEF_REFERENCE ?= $(ECO_DIR)/views/hobby_ilp.lef
+
+lef-pins:
+	python3 scripts/compare_lef_pins.py $(LEF_REFERENCE) $(VIEWS_DIR)/hobby_ilp.lef
 
 grade-sources: $(GRADE_DESIGN)
 

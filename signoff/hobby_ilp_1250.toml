@@ -223,3 +223,10 @@ build   = "python3 tests/cases/faults/def_fault.py move-pin build/pnr/6_final.de
 command = "make release-sums"
 says    = "release-sums: FAIL"
 needs   = ["build/pnr/6_final.def", "build/views/hobby_ilp.v", "build/eco/pnr/6_final.def", "build/eco/views/hobby_ilp.v"]
+
+[[fault]]
+name    = "lef_pin_moved_grade"
+build   = "python3 tests/cases/faults/move_lef_pin.py build/g1250/views/hobby_ilp.lef"
+command = "make lef-pins BUILD_DIR=build/g1250 LEF_REFERENCE=build/eco/views/hobby_ilp.lef"
+says    = "compare_lef_pins: FAIL"
+needs   = ["build/g1250/views/hobby_ilp.lef", "build/eco/views/hobby_ilp.lef"]
