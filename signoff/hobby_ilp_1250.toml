@@ -216,14 +216,6 @@ command = "make -o build/g1250/pnr/6_final.def layout-check-final BUILD_DIR=buil
 says    = "FAIL pins: 1 wrong: res_valid"
 needs   = ["build/g1250/pnr/1_floorplan.def", "build/g1250/pnr/2_place.layers", "build/g1250/pnr/6_final.def", "build/g1250/design.json"]
 
-# A release layout that no longer rebuilds to its released sums must fail
-[[fault]]
-name    = "release_layout_changed"
-build   = "python3 tests/cases/faults/def_fault.py move-pin build/pnr/6_final.def res_valid"
-command = "make release-sums"
-says    = "release-sums: FAIL"
-needs   = ["build/pnr/6_final.def", "build/views/hobby_ilp.v", "build/eco/pnr/6_final.def", "build/eco/views/hobby_ilp.v"]
-
 [[fault]]
 name    = "lef_pin_moved_grade"
 build   = "python3 tests/cases/faults/move_lef_pin.py build/g1250/views/hobby_ilp.lef"

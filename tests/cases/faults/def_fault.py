@@ -88,13 +88,13 @@ def move_pin(path, pin):
             layer = re.search(r"\+ LAYER (\S+) \( -?\d+ (-?\d+) \)", lines[index])
             if layer:
                 half = abs(int(layer.group(2)))
-            placed = re.search(r"\+ PLACED \( (\d+) (\d+) \) (\S+)", lines[index])
+            placed = re.search(r"\+ (PLACED|FIXED) \( (\d+) (\d+) \) (\S+)", lines[index])
             if placed:
                 lines[index] = lines[index].replace(
-                    placed.group(0), "+ PLACED ( %d %d ) N" % (width // 2, height - half))
+                    placed.group(0), "+ %s ( %d %d ) N" % (placed.group(1), width // 2, height - half))
                 write(path, lines)
                 print("def fault: %s moved from (%s, %s) to the north edge"
-                      % (pin, placed.group(1), placed.group(2)))
+                      % (pin, placed.group(2), placed.group(3)))
                 return
     sys.exit("def fault: no placed pin %s" % pin)
 
