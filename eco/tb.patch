@@ -310,6 +310,14 @@
    // ==========================================================================
    // Runs
    // ==========================================================================
+@@ -1022,6 +1306,7 @@ module hobby_ilp_tb;
+         "both_resets":                 case_name = "borders";
+         "steps", "kernels", "borders",
+         "ties", "errors":              case_name = test;
++        "workload":                    case_name = "workload_1_1";
+         default:                       case_name = "workload";
+       endcase
+     end
 --- a/tb/ilp_tb_fetch.sv
 +++ b/tb/ilp_tb_fetch.sv
 @@ -55,6 +55,8 @@ module ilp_tb_fetch #(
