@@ -604,7 +604,7 @@ ECO_MAKE     = $(MAKE) --no-print-directory DESIGN=$(ECO_DESIGN) BUILD_DIR=$(ECO
                CHECK_VIEWS_SIGNOFF=$(BUILD_DIR)/signoff/hobby_ilp_eco
 ECO_SIGNOFF_STEPS := signoff-run eco-paths check-views scan-sim-final xcheck-final layout-check-final vt-mix utilization
 
-.PHONY: eco-sources eco-model eco-bench eco eco-signoff
+.PHONY: eco-sources eco-model eco-bench eco-mutants eco eco-signoff
 
 eco-sources: $(ECO_DESIGN)
 
@@ -625,10 +625,75 @@ $(ECO_DESIGN): $(ECO_DIR)/sources.sha256
 eco-model: $(ECO_DESIGN)
 	python3 $(ECO_SOURCE)/model/test_model.py
 	python3 $(ECO_SOURCE)/model/gen_cases.py
-	diff -r tests/cases $(ECO_SOURCE)/tests/cases -x faults -x README.rst
+	diff -r tests/cases $(ECO_SOURCE)/tests/cases -x faults -x mutants_1_1 -x README.rst
 
 eco-bench: $(ECO_DESIGN)
 	$(ECO_MAKE) bench
+
+# Mutants of the release 1.1 interrupt logic
+# Each patch is applied to a fresh copy of the patched sources, which must
+# then fail the registers run or a status sweep. The sweep runs at each
+# clk_core period of SWEEP_PERIODS against the 5 ns pclk. A mutant that the
+# survivors list names must instead pass every run and show its evidence: a
+# proof that no output of the register file changes, or a sweep that first
+# reads a bit in another read than the design's.
+MUTANTS_CASES  := tests/cases/mutants_1_1
+MUTANTS_DIR    := $(ECO_DIR)/mutants
+MUTANT_PATCHES := $(sort $(wildcard $(MUTANTS_CASES)/*.patch))
+SWEEP_PERIODS  ?= 0.889 1.6
+MUTANT_RUNS    := test=registers:0.889 $(foreach period,$(SWEEP_PERIODS),test=status_sweep:$(period))
+
+eco-mutants: $(ECO_DESIGN)
+	@rm -rf $(MUTANTS_DIR)
+	@mkdir -p $(MUTANTS_DIR)
+	@failed=0; \
+	for patch in design $(MUTANT_PATCHES); do \
+	  name=$$(basename $$patch .patch); \
+	  copy=$(MUTANTS_DIR)/$$name; \
+	  cp -r $(ECO_SOURCE) $$copy; \
+	  if [ $$name != design ] && ! patch -p1 -s -d $$copy < $$patch; then \
+	    echo "eco-mutants $$name: FAIL, the patch does not apply"; failed=1; continue; \
+	  fi; \
+	  files=$$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' \
+	          $(ECO_DESIGN) | sed "s#$(ECO_SOURCE)/#$$copy/#g"); \
+	  caught=""; \
+	  for run in $(MUTANT_RUNS); do \
+	    plusargs="+$${run%%:*} +period_ns=$${run#*:}"; \
+	    log=$$copy/$$(echo $$run | tr ':' '_').log; \
+	    if ! $(call run_simulation,$(BENCH_TOP),$$(ls $$copy/sim/*.sv) $$files,$$plusargs,$$log) \
+	       || grep -q 'BENCH FAIL' $$log || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
+	      caught="$$caught $$run"; \
+	      grep -m 3 'BENCH FAIL' $$log | cut -c 1-240 | sed "s#^#  $$name $$run: #"; \
+	    fi; \
+	  done; \
+	  listed=$$(awk -v name=$$name '$$1 == name { print $$2 }' $(MUTANTS_CASES)/survivors.txt); \
+	  if [ $$name = design ]; then \
+	    if [ -n "$$caught" ]; then echo "eco-mutants design: FAIL, the patched design fails$$caught"; failed=1; \
+	    else echo "eco-mutants design: pass, every run passes"; fi; \
+	  elif [ -n "$$caught" ] && [ -z "$$listed" ]; then \
+	    echo "eco-mutants $$name: caught by$$caught"; \
+	  elif [ -n "$$caught" ]; then \
+	    echo "eco-mutants $$name: FAIL, caught by$$caught but listed as a survivor"; failed=1; \
+	  elif [ -z "$$listed" ]; then \
+	    echo "eco-mutants $$name: FAIL, survives every run"; failed=1; \
+	  elif [ $$listed = proof ]; then \
+	    SOURCE=$(ECO_SOURCE) MUTANT=$$copy/rtl/ilp_apb_regs.sv WORK=$$copy/proof \
+	      yosys -q -c scripts/mutant_equivalence.tcl > $$copy/proof.log 2>&1; \
+	    verdict=$$(grep '^mutant_equivalence:' $$copy/proof.log | sed 's/^mutant_equivalence: [^:]*: //'); \
+	    if [ "$$verdict" = equivalent ]; then echo "eco-mutants $$name: survives as listed, proved equivalent"; \
+	    else echo "eco-mutants $$name: FAIL, listed as proved but $${verdict:-no verdict} ($$copy/proof.log)"; failed=1; fi; \
+	  elif [ $$listed = sweep ]; then \
+	    echo "eco-mutants $$name: survives as listed, the sweep first reads a bit elsewhere"; \
+	    for period in $(SWEEP_PERIODS); do \
+	      python3 scripts/sweep_compare.py $(MUTANTS_DIR)/design/test=status_sweep_$$period.log \
+	        $$copy/test=status_sweep_$$period.log > $$copy/sweep_$$period.txt 2>&1 || failed=1; \
+	      sed "s#^sweep_compare:#  $$period ns:#" $$copy/sweep_$$period.txt; \
+	    done; \
+	  else \
+	    echo "eco-mutants $$name: FAIL, unknown evidence $$listed"; failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # The 1.0 final database first, then the ECO and everything built from it
 eco: finish $(ECO_DESIGN)
