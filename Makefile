@@ -14,7 +14,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth equivalence floorplan place cts route finish views bench ci clean FORCE
-.PHONY: ci-eco-model ci-eco-function ci-model ci-function ci-synth ci-equivalence ci-floorplan ci-place ci-layout-check ci-equivalence-place ci-early equivalence-place
+.PHONY: ci-eco-model ci-eco-function ci-eco-mutants ci-model ci-function ci-synth ci-equivalence ci-floorplan ci-place ci-layout-check ci-equivalence-place ci-early equivalence-place
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -763,7 +763,7 @@ release:
 # Each step runs even when an earlier one failed, and leaves one line in the
 # summary. The flow is taken through placement on every landing.
 CI_DIR   := $(BUILD_DIR)/ci
-CI_STEPS := model function synth equivalence floorplan place layout-check equivalence-place early eco-model eco-function
+CI_STEPS := model function synth equivalence floorplan place layout-check equivalence-place early eco-model eco-function eco-mutants
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -793,6 +793,8 @@ ci-eco-model: eco-model
 
 ci-eco-function: eco-sources
 	signoff run $(ECO_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(NUM_THREADS) --out $(BUILD_DIR)/signoff/eco_function
+
+ci-eco-mutants: eco-mutants
 
 ci-synth: synth
 

@@ -54,4 +54,4 @@ if {[regexp {Networks are equivalent} $log]} {
 } else {
   set verdict "undecided ($work/abc.log)"
 }
-puts "mutant_equivalence: [file tail [file dirname $mutant]]: $verdict"
+puts "mutant_equivalence: $mutant: $verdict"
