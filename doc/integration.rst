@@ -375,3 +375,52 @@ had the same pins and arcs, with figures that differ only through the
 changed logic. A parent built with the 1.0 views takes the 1.1 views without
 a floorplan or constraint change.
 
+
+8 Release 1.2, the 1.25 GHz grade
+=================================
+
+Release 1.2 adds a second speed grade of the macro, for cores that run
+clk_core at 800 ps at SS. Release 1.1 stays as it is, and the SoC takes one
+grade or the other. The grade is a drop-in replacement for 1.1 in the SoC
+floorplan. Its outline is 1.1's, and its pins keep their names, edges,
+layers, positions and order, which sign-off's ``frozen`` check compares with
+the 1.1 final layout. ``make lef-pins`` holds the grade's abstract to the
+size and pins of the 1.1 abstract. The memories keep their places, and the
+supply pins and grid are 1.1's.
+
+The function at the ports is that of release 1.1, with one change at the APB
+port. A kernel access held by a frame start now ends only after
+IRQ_STATUS.FRAME_DONE is set and, if that bit is enabled, after ``irq`` shows
+it (Interface specification, section 8.3). Such an access may take one more
+pclk cycle of wait states than in 1.1. Results, their slot and the block
+interval are unchanged.
+
+The parent must change the following for the grade:
+
+- The clk_core period is 800 ps, at SS with the same uncertainties and
+  derates. The port budgets are those of the interface specification, and
+  sign-off met them at 800 ps.
+- The timing models are the grade's own, one for each corner, written at
+  800 ps. Their figures differ from 1.1's, because the cells on the long
+  paths are faster and the tree is rebuilt.
+- The clock insertion delay is the grade's, given below from ``make
+  check-views`` on the grade's views (runs record 013). The parent's clk_core
+  tree must be balanced to the grade's figure, not to 1.1's.
+- Cell leakage is 1.5 to 1.9 times 1.1's, depending on the corner, and the
+  workload's power is about 4 mW more (runs record 013). Both are estimates
+  that leave the memories' own leakage out or rest on their abstract views.
+
+.. table:: Clock insertion delay of the grade
+
+   ========  ======  ======================  =====================  =============
+   Clock     Corner  Liberty min - max (ps)  Netlist and SPEF (ps)  Sign-off (ps)
+   ========  ======  ======================  =====================  =============
+   clk_core  SS      261.5 - 373.5           339.0                  339.9
+   clk_core  TT      185.4 - 262.9           237.3                  238.4
+   clk_core  FF      142.1 - 199.8           179.7                  180.9
+   pclk      SS      190.4 - 214.2           204.6                  206.1
+   pclk      TT      130.7 - 147.9           140.8                  141.7
+   pclk      FF      97.0 - 110.3            104.7                  105.3
+   ========  ======  ======================  =====================  =============
+
+The same derate rule as in section 4 applies to the grade's timing models.

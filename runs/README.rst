@@ -8,9 +8,10 @@ Flow runs
 
 Each row is one run that decided something, with its record beside this
 file. Setup slacks are at the slow corner and hold slacks at the fast corner,
-in ps, from the stage reached: the flow's own timing up to run 002 and run
-004, sign-off's after extraction otherwise. Overflow is global routing's, and
-the DRC count is the router's. Area counts the cells and the memories.
+in ps, from the stage reached: the flow's own timing up to run 002 and in
+runs 004 and 012, sign-off's after extraction otherwise. Runs 011 to 013
+are of the 1.25 GHz grade at 800 ps, the others at 889 ps. Overflow is global
+routing's, and the DRC count is the router's. Area counts the cells and the memories.
 
 .. table:: Runs
 
@@ -28,4 +29,7 @@ the DRC count is the router's. Area counts the cells and the memories.
    008   Sign-off       1fe94f4  +25.7  0       +11.5  0         0    17,225      Closing run, SIGNOFF PASS
    009   Release        a73b782  +25.7  0       +11.5  0         0    17,225      Release 1.0, SIGNOFF PASS
    010   Release, ECO   279a4e7  +25.7  0       +11.5  0         0    17,229      Release 1.1, SIGNOFF PASS
+   011   Timing probe   279a4e7  -63.3  -29196  n/a    n/a       n/a  17,229      Grade: synthesis at 800 ps
+   012   Sign-off       79cb678  +17.5  0       +8.4   0         0    n/a         Grade: 1.1 pins, kernel order
+   013   Sign-off       63c6ce9  +11.0  0       +11.1  0         0    17,344      Grade closed
    ====  =============  =======  =====  ======  =====  ========  ===  ==========  =========================
