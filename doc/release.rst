@@ -6,7 +6,124 @@
 Hobby-ILP release notes
 ===========================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 of Hobby-ILP adds the 1.25 GHz grade, a second build of the
+release 1.1 function for cores that run clk_core at 800 ps at SS. It is built
+from commit ``111f2a9``. Releases 1.0 and 1.1 stay as they are and are part
+of the same release run. ``make release`` at that commit, from a checkout
+without changes and an empty ``build/``, rebuilt release 1.0, ran the 1.1
+ECO, built the grade, and signed off all three configurations with the
+release bars (``signoff run --release``, version 1.6d), each followed by the
+project's own checks on its layout and netlist (runs record 014). It took
+92 minutes on 8 threads.
+
+.. code-block:: text
+
+   SIGNOFF PASS hobby_ilp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   signoff pass release-sums
+   eco SIGNOFF PASS hobby_ilp_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   PASS  frozen       4 of 4 items passed, 113 s
+   PASS  slack        36 of 36 items passed, 142 s
+   PASS  bench        16 of 16 items passed, 179 s
+   PASS  faults       4 of 4 items passed, 412 s
+   PASS  record       18 of 18 items passed, 0 s
+   grade SIGNOFF PASS hobby_ilp_1250: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff pass grade signoff-run
+   signoff pass grade pre-recovery-slack
+   signoff pass grade recovery-check
+   signoff pass grade check-views
+   signoff pass grade lef-pins
+   signoff pass grade scan-sim-final
+   signoff pass grade xcheck-final
+   signoff pass grade layout-check-final
+   signoff pass grade vt-mix
+   signoff pass grade utilization
+
+1.1 Change
+----------
+
+The grade carries the function of release 1.1 at the ports, with one change
+at the APB port. A kernel access held by a frame start now ends only after
+IRQ_STATUS.FRAME_DONE is set and, if that bit is enabled, after ``irq`` shows
+it, at any phase and ratio of the clocks (Interface specification, section
+8.3). In 1.1 both acknowledges could reach pclk at one edge, so that the
+access ended a cycle before ``irq`` rose, and the testbench's ``core_reset``
+run failed on the 1.1 RTL at 800 ps. The change is the patch
+``grade/rtl.patch`` on the 1.1 sources, reviewed in design review findings
+G5 to G9. Such an access may take one more pclk cycle than in 1.1.
+
+The grade is synthesized at 800 ps and laid out by the 1.0 flow with its own
+settings (``flow/grade_1250.tcl``): SLVT cells free for repair, hold repair
+kept off the valid inputs' paths, recovery from SLVT through LVT to RVT, and
+the pins of the 1.1 final layout. Its outline, pins and their order are
+1.1's, as sign-off's ``frozen`` check proved against the 1.1 final layout,
+and its abstract has the size and pins of the 1.1 abstract (``lef-pins``).
+
+1.2 Closed
+----------
+
+All three configurations passed every check that applies, with the release
+bars. The grade met 800 ps at every corner in both modes: setup +11.0 ps at
+SS, hold +11.1 ps at FF, scan shift +4.87 ns. The testbench, frozen since
+release 1.1 but for the 1.1 patch, passed its twelve runs on the grade's RTL
+and netlists, with a worst-case block interval of 589 cycles and every
+result 1,280 cycles after its token. The grade has 2.0% SLVT and 83.0% RVT
+cells, and recovery lost no sign-off figure. Its static drop is 2.63%, and
+2.88% with the memory share scaled to 1.25 GHz (an estimate). Releases 1.0
+and 1.1 rebuilt to their released final DEFs and netlists byte for byte
+(``release-sums``).
+
+1.3 Open and estimated
+----------------------
+
+Nothing stands in ``signoff/pending``. The points of sections 2.3 and 3.2
+hold for the grade too. In addition:
+
+- The grade's worst setup path is its ``px_valid`` path (+11.0 ps), which
+  still has two hold buffers behind its last gate, because the routing
+  stage's hold repair put them there despite the setting that marks those
+  nets (runs record 013).
+- The grade has 3,770 hold buffers (1.1: 2,389) and 39.2 ps of register
+  clock skew (1.1: 32.4 ps).
+- Its cell leakage is 170.4 / 17.97 / 11.38 uW at SS / TT / FF, against 1.1's
+  117.2 / 9.71 / 6.24 uW.
+- The scaled drop of 2.88% rests on the abstract memory views and lies close
+  to the 3% limit.
+- Releases 1.0 and 1.1 do not guarantee the new order of a held kernel
+  access, which there depends on the phase of the clocks.
+
+1.4 Views
+---------
+
+The views below were written by the release run, under ``build/g1250/``.
+They are not committed. Their SHA-256 sums, from that run, are given in the
+table. The GDS carries the date of the release commit, so a rebuild gives
+the same bytes.
+
+.. table:: Hand-off views of release 1.2, the 1.25 GHz grade
+
+   ==============================  ======================  ================================================================
+   File (under ``build/g1250/``)   Contents                SHA-256
+   ==============================  ======================  ================================================================
+   ``pnr/6_final.gds``             Layout                  7220318fa4fa360951f85ee90cd7cadc117004e5f278650a642a6fa8a47f11c7
+   ``pnr/6_final.def``             Final layout (DEF)      17383c4a6a308806472a4286c7e1641eaa43e35d29e195c1493f1ee4258bda51
+   ``views/hobby_ilp.lef``         Abstract                04386f489996959c7b8ca6b9030d85341fa8f7b668cd514052452395363af6c1
+   ``views/hobby_ilp.v``           Final netlist           dc128a4d34ef3ecae34b7eac80359533f70cd333050ad95d24ce2f9846adb6ce
+   ``views/hobby_ilp.spef``        Parasitics              aca2174df5eb50355079e5c2bab1e97666a4d64340d825b5154378cb23b0dd08
+   ``views/hobby_ilp.sdc``         Constraints, func mode  f9aa1a93007d296550e0d5926b53a62ae7a6f3cfa9059b8635bb41ec865059db
+   ``views/hobby_ilp_SS.lib``      Timing model, SS        05635ccfd27df8b422cace20ded6fda74f6b9ee73d71ab8b4c2327640f44ad06
+   ``views/hobby_ilp_TT.lib``      Timing model, TT        ec777c727a1db6f5d6166cab3779db0fc0bcd2d738a5cef3340acfbe81a17807
+   ``views/hobby_ilp_FF.lib``      Timing model, FF        7d08392c8c1faf759b301cf45adfa92afed43215c7301ae1f2e398b730fe3483
+   ==============================  ======================  ================================================================
+
+The 1.0 and 1.1 views from the same run have the sums of sections 2.4 and
+3.3, except their GDS files, which carry the date of the release commit. The
+grade's abstract differs from 1.1's only inside the outline: its size and
+pins are 1.1's (``lef-pins``).
+
+2 Release 1.1
 =============
 
 Release 1.1 of Hobby-ILP is built from commit ``279a4e7``. It changes
@@ -47,7 +164,7 @@ layouts (runs record 010). It took 60 minutes on 8 threads.
    signoff pass eco vt-mix
    signoff pass eco utilization
 
-1.1 Change
+2.1 Change
 ----------
 
 In release 1.0 a STATUS_CLR write and a status event in the same clk_core
@@ -68,7 +185,7 @@ changes are the patches in ``eco/``. The ECO stage (``flow/eco.tcl``) added
 outline, clock tree and the placement of every 1.0 cell are unchanged, as
 sign-off's ``frozen`` check proved against the 1.0 final layout.
 
-1.2 Closed
+2.2 Closed
 ----------
 
 Both configurations passed every check that applies, with the release bars.
@@ -82,10 +199,10 @@ the ECO layout and netlist: scan shift through the eight chains, the
 four-state reset check, the floorplan, chain and routing-layer check, the Vt
 mix, the utilization and the read-back of the views.
 
-1.3 Open and estimated
+2.3 Open and estimated
 ----------------------
 
-Nothing stands in ``signoff/pending``. The points of section 2.2 hold for
+Nothing stands in ``signoff/pending``. The points of section 3.2 hold for
 release 1.1 too. In addition:
 
 - Sign-off's DRC reads a sample of the die's 10 um windows. Each run reads 68
@@ -100,7 +217,7 @@ release 1.1 too. In addition:
   Each changes only when, within the crossing's timing, an interrupt is set,
   and none was shown at nine clock phases. They are listed in the README.
 
-1.4 Views
+2.4 Views
 ---------
 
 The views below were written by the release run, under ``build/eco/``. They
@@ -124,7 +241,7 @@ and gave the same sum. The abstract is the 1.0 abstract, byte for byte.
    ``views/hobby_ilp_FF.lib``      Timing model, FF        a84cb30ab69367a9e439c297c533cf0ca769d8df5729153764dba58d231493c8
    ==============================  ======================  ================================================================
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 of Hobby-ILP is the flat ASAP7 hard macro built from commit
@@ -154,7 +271,7 @@ The RTL is that of the freeze (commit ``91f0f60``, equal to ``8933552``).
 The layout is the closing layout of runs record 008, rebuilt byte for byte
 (``6_final.def``, SHA-256 ``70452d3a...``).
 
-2.1 Closed
+3.1 Closed
 ----------
 
 Every target of the specification is met at every corner in both modes, with
@@ -169,7 +286,7 @@ scan shift through the eight chains, the four-state reset check, the
 floorplan, chain and routing-layer check, the Vt mix, the utilization, the
 recovery check and the read-back of the views.
 
-2.2 Open and estimated
+3.2 Open and estimated
 ----------------------
 
 Nothing stands in ``signoff/pending``. These points stay open or rest on
@@ -193,7 +310,7 @@ estimates:
 
 The README lists the rest of the known weaknesses.
 
-2.3 Views
+3.3 Views
 ---------
 
 The views below were written by the release run, under ``build/``. They are
@@ -217,7 +334,7 @@ not committed. Their SHA-256 sums, from that run, are given in the table.
 The integration notes give what each view contains and how it was read back
 against the layout.
 
-2.4 Rebuilding
+3.4 Rebuilding
 --------------
 
 The build needs the tools and versions named in ``tools/``, the ASAP7
@@ -247,7 +364,7 @@ release 1.1 notes give sums that a rebuild reproduces. A Liberty view that
 differs can still be equal within its figures, and is then judged by
 ``make check-views``.
 
-3 Rebuilding
+4 Rebuilding
 ============
 
 The build needs the tools and versions named in ``tools/``, the ASAP7
@@ -257,10 +374,11 @@ release commit:
 
 .. code-block:: text
 
-   make release          # both releases: layout, ECO, views, sign-off, own checks
+   make release          # all three: layouts, ECO, grade, views, sign-off, own checks
    make finish views     # release 1.0 alone, under build/pnr and build/views
    make eco              # release 1.0, then the ECO and its views under build/eco
+   make grade            # releases 1.0 and 1.1, then the grade and its views under build/g1250
 
 Release 1.0 is rebuilt from the frozen RTL at any later commit, since the
 RTL, testbench and flow scripts of 1.0 stay as they are. Its views then carry
-the sums of section 2.3, except the GDS, whose dates follow the commit.
+the sums of section 3.3, except the GDS, whose dates follow the commit.

@@ -9,7 +9,7 @@ Flow runs
 Each row is one run that decided something, with its record beside this
 file. Setup slacks are at the slow corner and hold slacks at the fast corner,
 in ps, from the stage reached: the flow's own timing up to run 002 and in
-runs 004 and 012, sign-off's after extraction otherwise. Runs 011 to 013
+runs 004 and 012, sign-off's after extraction otherwise. Runs 011 to 014
 are of the 1.25 GHz grade at 800 ps, the others at 889 ps. Overflow is global
 routing's, and the DRC count is the router's. Area counts the cells and the memories.
 
@@ -32,4 +32,5 @@ routing's, and the DRC count is the router's. Area counts the cells and the memo
    011   Timing probe   279a4e7  -63.3  -29196  n/a    n/a       n/a  17,229      Grade: synthesis at 800 ps
    012   Sign-off       79cb678  +17.5  0       +8.4   0         0    n/a         Grade: 1.1 pins, kernel order
    013   Sign-off       63c6ce9  +11.0  0       +11.1  0         0    17,344      Grade closed
+   014   Release        111f2a9  +11.0  0       +11.1  0         0    17,344      Release 1.2, SIGNOFF PASS
    ====  =============  =======  =====  ======  =====  ========  ===  ==========  =========================
