@@ -566,7 +566,7 @@ SIGNOFF_VARS   := VT_MIX_LAYOUT=$(LAYOUT_DIR)/6_final.def UTILIZATION_FINAL=$(LA
 
 .PHONY: signoff signoff-run layout-check-final release-sums
 
-signoff: finish views $(FINAL_NETLIST) eco grade
+signoff: finish views $(FINAL_NETLIST) eco grade grade-b
 	@mkdir -p $(REPORTS_DIR)
 	@rm -f $(REPORTS_DIR)/signoff_command.log
 	@: > $(REPORTS_DIR)/signoff_summary.txt
@@ -584,6 +584,8 @@ signoff: finish views $(FINAL_NETLIST) eco grade
 	  echo "signoff FAIL eco" >> $(REPORTS_DIR)/signoff_summary.txt
 	@$(MAKE) --no-print-directory grade-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || \
 	  echo "signoff FAIL grade" >> $(REPORTS_DIR)/signoff_summary.txt
+	@$(MAKE) --no-print-directory grade-b-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || \
+	  echo "signoff FAIL grade-b" >> $(REPORTS_DIR)/signoff_summary.txt
 	@! grep -q '^signoff FAIL' $(REPORTS_DIR)/signoff_summary.txt
 
 signoff-run:
@@ -592,8 +594,8 @@ signoff-run:
 	tail -40 $(REPORTS_DIR)/signoff_command.log; \
 	[ $$status -eq 0 ] && tail -n 1 $(REPORTS_DIR)/signoff_command.log | grep -Eq '^SIGNOFF PASS( |$$)'
 
-# Releases 1.0 and 1.1 must rebuild to their released final layouts and
-# netlists, whatever a grade's settings are
+# Releases 1.0, 1.1 and 1.2 must rebuild to their released final layouts
+# and netlists, whatever a later layout's settings are
 RELEASED_SUMS := runs/released.sha256
 
 release-sums:
@@ -847,6 +849,61 @@ grade-signoff: grade eco
 	@verdict=$$(grep -h '^SIGNOFF ' $(GRADE_DIR)/reports/signoff_command.log 2>/dev/null | tail -1); \
 	echo "grade $${verdict:-SIGNOFF verdict missing}" | tee -a $(GRADE_DIR)/reports/signoff_summary.txt
 	@! grep -q '^signoff FAIL' $(GRADE_DIR)/reports/signoff_summary.txt
+
+# ============================================================================
+# Second layout of the 1.25 GHz grade (release 1.3)
+# ============================================================================
+
+# Release 1.3 lays out the grade's sources again, with 1.2's synthesis,
+# floorplan and placement settings and the hold and clock settings of
+# flow/grade_1250b.tcl, under GRADE_B_DIR. Its pins are those of the 1.2
+# final layout (which are 1.1's), and its abstract and clock arrival are held
+# to 1.2's views.
+GRADE_B_DIR      := $(BUILD_DIR)/g1250b
+GRADE_B_CONFIG   := signoff/hobby_ilp_1250b.toml
+GRADE_B_SIGNOFF  := $(BUILD_DIR)/signoff/hobby_ilp_1250b
+GRADE_B_PINS     := $(GRADE_DIR)/pnr/6_final.def
+GRADE_B_MAKE      = $(MAKE) --no-print-directory DESIGN=$(GRADE_DESIGN) BUILD_DIR=$(GRADE_B_DIR) \
+                    CORE_PERIOD_PS=800 BENCH_PERIOD_NS=0.800 LAYOUT_VT="RVT LVT SLVT" \
+                    FLOW_SETTINGS=flow/grade_1250b.tcl PIN_SOURCE=$(GRADE_B_PINS) SIGNOFF_CONFIG=$(GRADE_B_CONFIG) \
+                    CHECK_VIEWS_SIGNOFF=$(GRADE_B_SIGNOFF) RECOVERY_AFTER=$(GRADE_B_SIGNOFF)/report.json \
+                    LEF_REFERENCE=$(GRADE_DIR)/views/hobby_ilp.lef CLOCK_REFERENCE=$(GRADE_DIR)/reports/views_check.txt
+GRADE_B_SIGNOFF_STEPS := $(GRADE_SIGNOFF_STEPS) clock-match
+GRADE_B_STEP     ?= synth
+
+.PHONY: grade-b grade-b-step grade-b-signoff clock-match
+
+# The mean clock arrival at the registers of both clocks, at SS, TT and FF,
+# from the views check against that of 1.2's views
+CLOCK_REFERENCE ?= $(GRADE_DIR)/reports/views_check.txt
+
+clock-match:
+	python3 scripts/compare_clock_arrival.py $(CLOCK_REFERENCE) $(REPORTS_DIR)/views_check.txt
+
+# One target of release 1.3's make, such as GRADE_B_STEP=cts
+grade-b-step: $(GRADE_DESIGN)
+	$(GRADE_B_MAKE) $(GRADE_B_STEP)
+
+# The floorplan takes its pins from the 1.2 final layout, and lef-pins
+# compares with 1.2's abstract, so the grade is built first
+grade-b: $(GRADE_DESIGN) grade
+	$(GRADE_B_MAKE) synth finish views $(GRADE_B_DIR)/scan_sim/hobby_ilp_final.v
+
+# clock-match reads 1.2's views check, which grade-signoff writes
+grade-b-signoff: grade-b
+	@mkdir -p $(GRADE_B_DIR)/reports
+	@: > $(GRADE_B_DIR)/reports/signoff_summary.txt
+	@for step in $(GRADE_B_SIGNOFF_STEPS); do \
+	  if $(GRADE_B_MAKE) $$step SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(GRADE_B_DIR)/reports/$$step.log 2>&1; then \
+	    echo "signoff pass grade-b $$step" | tee -a $(GRADE_B_DIR)/reports/signoff_summary.txt; \
+	  else \
+	    tail -30 $(GRADE_B_DIR)/reports/$$step.log; \
+	    echo "signoff FAIL grade-b $$step" | tee -a $(GRADE_B_DIR)/reports/signoff_summary.txt; \
+	  fi; \
+	done
+	@verdict=$$(grep -h '^SIGNOFF ' $(GRADE_B_DIR)/reports/signoff_command.log 2>/dev/null | tail -1); \
+	echo "grade-b $${verdict:-SIGNOFF verdict missing}" | tee -a $(GRADE_B_DIR)/reports/signoff_summary.txt
+	@! grep -q '^signoff FAIL' $(GRADE_B_DIR)/reports/signoff_summary.txt
 
 # ============================================================================
 # Release

@@ -225,7 +225,10 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -max_passes 10
 set hold_off_nets [keep_hold_off [setting hold_off_inputs {}]]
-repair_timing -hold -hold_margin $hold_margin
+if {[setting hold_off_clear 0]} {
+  set hold_off_nets [clear_hold_off $hold_off_nets [setting hold_off_inputs {}]]
+}
+repair_hold $hold_margin
 foreach net $hold_off_nets {
   $net setDoNotTouch 0
 }

@@ -68,6 +68,47 @@ proc keep_hold_off {ports} {
   return $marked
 }
 
+# Setup repair pads hold as it goes, before the nets are marked, so hold
+# buffers can already stand on the marked paths. Those are taken out and the
+# paths marked again, and hold repair then pads the data branches instead.
+proc clear_hold_off {marked ports} {
+  set names {}
+  foreach net $marked {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [regexp {^hold[0-9]+$} [$driver getName]]} {
+      set input [[$driver findITerm A] getNet]
+      if {[lsearch -exact $marked $input] >= 0} {
+        lappend names [$driver getName]
+      }
+    }
+  }
+  foreach net $marked {
+    $net setDoNotTouch 0
+  }
+  if {[llength $names] > 0} {
+    remove_buffers [get_cells $names]
+  }
+  puts "clear_hold_off: [llength $names] hold buffers taken off the paths from [join $ports {, }]"
+  return [keep_hold_off $ports]
+}
+
+# Delay cells of a layout's settings are freed for hold repair alone
+proc repair_hold {margin} {
+  set cells [setting hold_cells {}]
+  if {[llength $cells] > 0} {
+    unset_dont_use $cells
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[llength $cells] > 0} {
+    set_dont_use $cells
+  }
+}
+
 # Stage report: a short summary in the log and the paths in a file
 proc write_stage_report {report} {
   report_checks -path_delay max -scenes SS -format slack_only
