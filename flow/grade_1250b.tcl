@@ -1,6 +1,5 @@
 # ============================================================================
-# grade_1250b.tcl : layout settings of release 1.3, the second layout of the
-# 1.25 GHz grade
+# grade_1250b.tcl : layout settings of release 1.3
 # ============================================================================
 
 # Floorplan and placement as release 1.2
