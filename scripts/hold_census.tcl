@@ -257,8 +257,8 @@ if {$buffers_in_chains != $total} {
 }
 
 # Worst hold path through the chain's last output in one scene: slack, the
-# chain's own delay on that path, launch and capture clock. Paths come one
-# per path group, so the worst is picked here.
+# chain's own delay on that path, launch and capture clock, and endpoint.
+# Paths come one per path group, so the worst is picked here.
 proc chain_timing {chain scene} {
   set first [lindex $chain 0]/A
   set last  [lindex $chain end]/Y
@@ -282,7 +282,8 @@ proc chain_timing {chain scene} {
     set clock [get_property $worst $property]
     lappend clocks [expr {$clock eq "" ? "none" : [get_full_name $clock]}]
   }
-  return [list [get_property $worst slack] [expr {$arrival($last) - $arrival($first)}] [join $clocks ->]]
+  return [list [get_property $worst slack] [expr {$arrival($last) - $arrival($first)}] [join $clocks ->] \
+            [get_full_name [get_property $worst endpoint]]]
 }
 
 set scene_modes {FF func SS func FF_shift shift SS_shift shift}
@@ -294,12 +295,14 @@ set untimed_buffers 0
 set start_ms [clock milliseconds]
 
 set out [open $report_dir/hold_chains.tsv w]
-puts $out [join {first last buffers cause class FF_slack FF_delay SS_slack SS_delay FF_shift_slack FF_shift_delay SS_shift_slack SS_shift_delay shift_clocks} \t]
+puts $out [join {first last buffers cause class FF_slack FF_delay SS_slack SS_delay FF_shift_slack FF_shift_delay SS_shift_slack SS_shift_delay shift_clocks worst_endpoint} \t]
 foreach chain $chains {
   set needed {}
   set fields {}
   set shift_need ""
   set clocks ""
+  set least_need ""
+  set worst_endpoint -
   set timed 0
   foreach {scene mode} $scene_modes {
     set timing [chain_timing $chain $scene]
@@ -308,9 +311,13 @@ foreach chain $chains {
       continue
     }
     incr timed
-    lassign $timing slack delay path_clocks
+    lassign $timing slack delay path_clocks endpoint
     lappend fields [format %.2f $slack] [format %.2f $delay]
     set need [expr {$slack - $delay}]
+    if {$least_need eq "" || $need < $least_need} {
+      set least_need $need
+      set worst_endpoint $endpoint
+    }
     if {$need < 0} {
       lappend needed $mode
       if {$mode eq "shift" && ($shift_need eq "" || $need < $shift_need)} {
@@ -340,7 +347,8 @@ foreach chain $chains {
     dict incr mode_counts "[dict get $causes $buffer] $class"
   }
   puts $out [join [list [lindex $chain 0] [lindex $chain end] [llength $chain] \
-                     [dict get $causes [lindex $chain 0]] $class {*}$fields [expr {$clocks eq "" ? "-" : $clocks}]] \t]
+                     [dict get $causes [lindex $chain 0]] $class {*}$fields [expr {$clocks eq "" ? "-" : $clocks}] \
+                     $worst_endpoint] \t]
 }
 close $out
 puts "hold_census: [llength $chains] chains timed in four scenes in [expr {([clock milliseconds] - $start_ms) / 1000.0}] s"
