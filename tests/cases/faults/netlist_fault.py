@@ -86,6 +86,36 @@ def cut_chain(path):
     sys.exit("netlist fault: no pair of hold buffers on a scan link")
 
 
+def cut_link(path):
+    text, cells = read(path)
+    loads, drivers = connectivity(cells)
+
+    # A flop whose SI comes from another flop's QN, through buffers at most
+    for name in sorted(cells):
+        master, pins, _ = cells[name]
+        if not master.startswith("SDF") or not pins.get("SI"):
+            continue
+        net = pins["SI"]
+        passed = []
+        source = drivers.get(net)
+        while source is not None and cells[source][0].startswith(PASSING) and len(passed) < 8:
+            passed.append(source)
+            source = drivers.get(cells[source][1].get("A", ""))
+        if source is None or source == name:
+            continue
+        source_master, source_pins, _ = cells[source]
+        feeding = cells[passed[-1]][1].get("A") if passed else net
+        if not source_master.startswith("SDF") or source_pins.get("QN") != feeding:
+            continue
+        text = reconnect(text, cells, name, "SI", "")
+        with open(path, "w") as handle:
+            handle.write(text)
+        print("netlist fault: SI of %s opened (net %s), fed by QN of %s through %d cells"
+              % (name, net, source, len(passed)))
+        return
+    sys.exit("netlist fault: no scan link from one flop's QN to another's SI")
+
+
 def drop_reset(path, register):
     text, cells = read(path)
     loads, drivers = connectivity(cells)
@@ -127,6 +157,7 @@ def drop_reset(path, register):
 
 USAGE = """usage:
   cut-chain NETLIST           open the scan link between two hold buffers
+  cut-link NETLIST            open the scan input of a flop fed by another flop
   drop-reset NETLIST REGISTER hold the reset input of REGISTER's D gate inactive
 """
 
@@ -134,6 +165,8 @@ USAGE = """usage:
 if __name__ == "__main__":
     if len(sys.argv) == 3 and sys.argv[1] == "cut-chain":
         cut_chain(sys.argv[2])
+    elif len(sys.argv) == 3 and sys.argv[1] == "cut-link":
+        cut_link(sys.argv[2])
     elif len(sys.argv) == 4 and sys.argv[1] == "drop-reset":
         drop_reset(sys.argv[2], sys.argv[3])
     else:
