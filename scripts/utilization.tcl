@@ -7,7 +7,7 @@ set layout   [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$repo_dir/bu
 set stage    [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "floorplan"}]
 
 set target 52.0
-set margin 1.0
+set margin 0.5
 
 if {$stage ni {floorplan final}} {
   puts "utilization: FAIL unknown stage '$stage'"
@@ -75,7 +75,7 @@ if {$cells == 0 || $macros != 9} {
   lappend failures "$cells standard cells and $macros memories, 9 memories expected"
 }
 if {$stage eq "floorplan" && abs($utilization - $target) > $margin} {
-  lappend failures [format "%.2f%% is outside %.0f%% +-%.0f" $utilization $target $margin]
+  lappend failures [format "%.2f%% is outside %.0f%% +-%.1f" $utilization $target $margin]
 }
 
 puts [format "utilization %-9s %6.2f%%  cells %9.2f um2 (%d)  memories %9.2f um2 (%d)  core %9.2f um2  %s" \
@@ -88,7 +88,7 @@ if {[llength $failures] > 0} {
   exit 1
 }
 if {$stage eq "floorplan"} {
-  puts [format "utilization: pass (%.2f%% within %.0f%% +-%.0f)" $utilization $target $margin]
+  puts [format "utilization: pass (%.2f%% within %.0f%% +-%.1f)" $utilization $target $margin]
 } else {
   puts "utilization: pass (reported, no limit at this stage)"
 }

@@ -172,18 +172,35 @@ def cut_chain(path):
     sys.exit("def fault: no pair of hold buffers on a scan link")
 
 
+def add_cells(path, master, count):
+    lines = read(path)
+    start, end = section(lines, "COMPONENTS")
+    count = int(count)
+    names = {lines[index].split()[1] for index in range(start + 1, end) if lines[index].split()[:1] == ["-"]}
+    added = ["    - fault_cell_%d %s ;" % (number, master) for number in range(count)]
+    if any(line.split()[1] in names for line in added):
+        sys.exit("def fault: a component named fault_cell_* exists already")
+    declared = int(lines[start].split()[1])
+    lines[start] = "COMPONENTS %d ;" % (declared + count)
+    lines[end:end] = added
+    write(path, lines)
+    print("def fault: %d unplaced %s cells added, %d components now" % (count, master, declared + count))
+
+
 USAGE = """usage:
-  slvt DEF              every RVT logic cell to its SLVT twin
-  drop-memory DEF INST  memory INST and its pin connections removed
-  move-pin DEF PIN      PIN moved to the middle of the north edge
-  lift-wire DEF         one signal wire segment moved from M7 to M8
-  cut-chain DEF         scan link opened between two hold buffers
+  slvt DEF                every RVT logic cell to its SLVT twin
+  drop-memory DEF INST    memory INST and its pin connections removed
+  move-pin DEF PIN        PIN moved to the middle of the north edge
+  lift-wire DEF           one signal wire segment moved from M7 to M8
+  cut-chain DEF           scan link opened between two hold buffers
+  add-cells DEF MASTER N  N unplaced cells of MASTER added
 """
 
 
 if __name__ == "__main__":
     commands = {"slvt": slvt, "drop-memory": drop_memory, "move-pin": move_pin,
-                "lift-wire": lift_wire, "cut-chain": cut_chain}
+                "lift-wire": lift_wire, "cut-chain": cut_chain,
+                "add-cells": add_cells}
     if len(sys.argv) < 3 or sys.argv[1] not in commands:
         sys.exit(USAGE)
     commands[sys.argv[1]](*sys.argv[2:])
