@@ -43,9 +43,10 @@ endef
 LAYPNR          := laypnr
 LAYOUT_TOOL_TAG  = $(shell $(LAYPNR) --version)
 
+# The layout scripts source LAYOUT_HOOKS for laypnr's own options.
 # Arguments: script, log file
 define run_layout
-	$(LAYPNR) -no_init -no_splash -exit -threads $(NUM_THREADS) -log $(2) $(1)
+	LAYOUT_HOOKS=$(TOOLS_DIR)/layout_hooks.tcl $(LAYPNR) -no_init -no_splash -exit -threads $(NUM_THREADS) -log $(2) $(1)
 endef
 
 # ============================================================================
