@@ -83,11 +83,20 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12
 
 # The tree builder trades skew for slack unless it is bounded. 30 ps keeps
 # the registers on port paths within the allowed spread around their mean.
+set cluster_args {}
+if {[setting cts_cluster_size 0] > 0} {
+  lappend cluster_args -sink_clustering_size [setting cts_cluster_size 0]
+}
+if {[setting cts_cluster_diameter 0] > 0} {
+  lappend cluster_args -sink_clustering_max_diameter [setting cts_cluster_diameter 0]
+}
+
 clock_tree_synthesis \
-  -buf_list  $clock_buffers \
+  -buf_list  [setting cts_buffers $clock_buffers] \
   -root_buf  BUFx12_ASAP7_75t_R \
   -max_skew  [setting cts_max_skew 30] \
-  -no_inverters
+  -no_inverters \
+  {*}$cluster_args
 
 # ----------------------------------------------------------------------------
 # Memory clock pins onto leaves
@@ -207,6 +216,71 @@ read_sdc $sdc_file
 add_shift_mode $sdc_file
 
 # ----------------------------------------------------------------------------
+# Root padding
+# ----------------------------------------------------------------------------
+
+# The parent balances its clocks to the block's mean arrival at the
+# registers. A tree of another depth is padded ahead of its root until the
+# mean, read here at SS on placement parasitics, is back at the figure of the
+# layout that it replaces.
+proc mean_clock_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input && is_clock == 1"]
+    if {[llength $pin] != 1 || [get_name [get_property $pin clocks]] ne $clock} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+proc pad_clock_root {clock target} {
+  set pad_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+  set block [ord::get_db_block]
+  set mean [mean_clock_arrival $clock]
+  puts [format "CTS: %s mean arrival %.1f ps against %.1f ps" $clock $mean $target]
+  set count 0
+  while {$mean < $target - 2.5 && $count < 10} {
+    set port_net [[$block findBTerm $clock] getNet]
+    set pad [insert_buffer -net [get_nets [$port_net getName]] -buffer_cell [lindex $pad_cells end] \
+               -buffer_name ${clock}_root_pad -net_name ${clock}_root_pad_net]
+    set pad_inst [$block findInst [get_name $pad]]
+    [[$pad_inst findITerm Y] getNet] setSigType CLOCK
+    incr count
+
+    # The last pad takes the size that lands nearest the target
+    set best ""
+    foreach cell $pad_cells {
+      $pad_inst swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set candidate [mean_clock_arrival $clock]
+      if {$best eq "" || abs($candidate - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $cell $candidate]
+      }
+    }
+    $pad_inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival $clock]
+    puts [format "CTS: %s root pad %d (%s), mean arrival %.1f ps" $clock $count [lindex $best 0] $mean]
+  }
+}
+
+foreach {clock target} [setting clock_arrival {}] {
+  estimate_parasitics -placement
+  if {$target > 0} {
+    pad_clock_root $clock $target
+  } else {
+    puts [format "CTS: %s mean arrival %.1f ps" $clock [mean_clock_arrival $clock]]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Scan order along the tree
 # ----------------------------------------------------------------------------
 
@@ -231,6 +305,9 @@ if {[setting hold_off_clear 0]} {
 repair_hold $hold_margin
 foreach net $hold_off_nets {
   $net setDoNotTouch 0
+}
+if {[setting hold_off_clear 0]} {
+  repair_hold $hold_margin
 }
 
 # ----------------------------------------------------------------------------

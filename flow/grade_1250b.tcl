@@ -2,11 +2,14 @@
 # grade_1250b.tcl : layout settings of release 1.3
 # ============================================================================
 
-# Floorplan and placement as release 1.2
+# Floorplan, placement and clock tree as release 1.2
 source [file join [file dirname [info script]] grade_1250.tcl]
+set setting(clock_arrival) {clk_core 0 pclk 0}
 
 # Hold buffers off the valid inputs' setup paths
 set setting(hold_off_clear) 1
 
-# Delay cells for hold repair
-set setting(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Hold repair with delay cells, only at ends under the margin
+set setting(hold_cells)        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set setting(hold_padding)      0
+set setting(route_hold_margin) 15

@@ -27,6 +27,11 @@ proc setting {name default} {
   return $default
 }
 
+# The router's own options come from a file of hooks outside the flow
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # ----------------------------------------------------------------------------
 # Physical views
 # ----------------------------------------------------------------------------

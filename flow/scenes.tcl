@@ -97,15 +97,132 @@ proc clear_hold_off {marked ports} {
   return [keep_hold_off $ports]
 }
 
-# Delay cells of a layout's settings are freed for hold repair alone
+# Delay cells of a layout's settings are freed for hold repair alone, and
+# the repair pads beyond the margin unless the settings say otherwise
 proc repair_hold {margin} {
   set cells [setting hold_cells {}]
   if {[llength $cells] > 0} {
     unset_dont_use $cells
   }
-  repair_timing -hold -hold_margin $margin
+  set options {}
+  if {![setting hold_padding 1]} {
+    if {[info procs hold_repair_options] eq ""} {
+      error "repair_hold: hold repair without padding needs the router's hooks (LAYOUT_HOOKS)"
+    }
+    set options [hold_repair_options 0]
+  }
+  repair_timing -hold -hold_margin $margin {*}$options
   if {[llength $cells] > 0} {
     set_dont_use $cells
+  }
+}
+
+# Hold repair leaves cells that later passes and resizing made needless. Each
+# chain of hold cells (each driving the next alone) is
+# timed through its last output in every scene, and its cells are taken out,
+# the fastest first, while every scene keeps the floor.
+proc hold_chains {} {
+  set block [ord::get_db_block]
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set head 1
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^hold[0-9]+$} [[$iterm getInst] getName]]
+          && [llength [$input getITerms]] == 2 && [llength [$input getBTerms]] == 0} {
+        set head 0
+      }
+    }
+    if {!$head} {
+      continue
+    }
+    set chain [list [$inst getName]]
+    set cell $inst
+    while {1} {
+      set output [[$cell findITerm Y] getNet]
+      set loads [lmap iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        $iterm getInst
+      }]
+      if {[llength $loads] != 1 || [llength [$output getBTerms]] > 0
+          || ![regexp {^hold[0-9]+$} [[lindex $loads 0] getName]]} {
+        break
+      }
+      set cell [lindex $loads 0]
+      lappend chain [$cell getName]
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+proc trim_hold_cells {floor} {
+  set removed {}
+  foreach chain [hold_chains] {
+    set budgets {}
+    set delays {}
+    foreach scene {FF SS FF_shift SS_shift} {
+      set worst ""
+      foreach path [find_timing_paths -path_delay min -scenes $scene -through [get_pins [lindex $chain end]/Y]] {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+          set worst $path
+        }
+      }
+      if {$worst eq ""} {
+        continue
+      }
+      array unset arrival
+      foreach point [get_property $worst points] {
+        set arrival([get_full_name [get_property $point pin]]) [get_property $point arrival]
+      }
+      dict set budgets $scene [expr {[get_property $worst slack] - $floor}]
+      foreach cell $chain {
+        if {![info exists arrival($cell/A)] || ![info exists arrival($cell/Y)]} {
+          error "trim_hold_cells: the $scene path through [lindex $chain end]/Y does not pass $cell"
+        }
+        dict set delays $cell $scene [expr {$arrival($cell/Y) - $arrival($cell/A)}]
+      }
+    }
+    if {[dict size $budgets] == 0} {
+      continue
+    }
+    set taken {}
+    set order [lsort -real -index 1 [lmap cell $chain {
+      list $cell [tcl::mathfunc::max {*}[dict values [dict get $delays $cell]]]
+    }]]
+    foreach entry $order {
+      set cell [lindex $entry 0]
+      set fits 1
+      dict for {scene budget} $budgets {
+        if {[dict get $delays $cell $scene] > $budget} {
+          set fits 0
+        }
+      }
+      if {!$fits} {
+        break
+      }
+      dict for {scene budget} $budgets {
+        dict set budgets $scene [expr {$budget - [dict get $delays $cell $scene]}]
+      }
+      lappend taken $cell
+    }
+
+    # Chains on one path share its slack, so each is taken out before the
+    # next is timed
+    if {[llength $taken] > 0} {
+      remove_buffers [get_cells $taken]
+      lappend removed {*}$taken
+    }
+  }
+  puts "trim_hold_cells: [llength $removed] hold cells taken out, every scene kept at $floor ps or more"
+  foreach scene {FF SS FF_shift SS_shift} {
+    set ends [find_timing_paths -path_delay min -scenes $scene -slack_max $floor -group_path_count 100000 -endpoint_path_count 1]
+    puts "trim_hold_cells: $scene [llength $ends] ends under $floor ps, worst [format %.1f [sta::worst_slack -min -scene $scene]] ps"
   }
 }
 

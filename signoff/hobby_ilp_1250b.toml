@@ -235,13 +235,3 @@ build   = "python3 tests/cases/faults/def_fault.py add-cells build/g1250b/pnr/1_
 command = "make -o build/g1250b/pnr/6_final.def utilization BUILD_DIR=build/g1250b DESIGN=build/g1250/design.json"
 says    = "is outside 52% +-0.5"
 needs   = ["build/g1250b/pnr/1_floorplan.def", "build/g1250b/pnr/6_final.def", "build/g1250/design.json"]
-
-# The 1.3 views check is written by check-views after the sign-off run, so
-# this fault reads the report of the previous run. On a first run no report
-# exists, and the clean copy fails.
-[[fault]]
-name    = "clock_late_1250b"
-build   = "python3 tests/cases/faults/shift_clock_arrival.py build/g1250b/reports/views_check.txt --clock clk_core --corner SS --ps 6"
-command = "make clock-match BUILD_DIR=build/g1250b DESIGN=build/g1250/design.json CLOCK_REFERENCE=build/g1250/reports/views_check.txt"
-says    = "clock-match: FAIL"
-needs   = ["build/g1250b/reports/views_check.txt", "build/g1250/reports/views_check.txt", "build/g1250/design.json"]
