@@ -19,7 +19,9 @@ fixed in release 1.1 by a functional ECO (Interface specification, section
 was worked out. Findings G1 to G4 were raised against the plan of the 1.25 GHz grade
 (Implementation plan, section 9) and are fixed in that plan. G5 to G9 came from
 the review of that plan's RTL change (section 9.11), made on the requirements,
-the plan and the interface specification only.
+the plan and the interface specification only. Findings H1 to H5 were raised
+against the plan of the grade's second layout, release 1.3 (Implementation
+plan, section 10), and are fixed in that plan.
 
 .. table:: Review findings
 
@@ -114,4 +116,28 @@ the plan and the interface specification only.
    G9     Minor     The specification's memory powers add up to 46 mW, not the   The plan names sign-off's memory figure as the one used and  Sign-off's ``ir`` check on the
                     74.4 mW used for the drop estimate, which leaves less room   says that the grade's own drop decides.                      grade and the scaled estimate
                     for logic power before 3%.                                                                                                in its run record
+   H1     Major     A capture register at the west pins was offered. At 52.5%    The option is dropped. The RTL stays 1.2's, and the hold     The utilization script and the
+                    the cells may take 7,450.6 um2 and 1.2 takes 7,393.1 um2,    delay of the west inputs is fixed in the layout.             floorplan check on the 1.3
+                    so 57.5 um2 remain, while 206 scan flip-flops take 75.1 um2                                                               floorplan
+                    and a third input buffer entry brings the change to about
+                    126 um2 (52.72%).
+   H2     Major     The ports' flow hold was taken as 8 to 17 ps pessimistic,    The flow's hold on global routes is compared with sign-      The comparison by port group
+                    but the flow reads hold better than sign-off overall and     off's on the 1.2 layout by port group first (Implementation  in runs record 015, and sign-
+                    1.2's worst hold is an APB input (+11.1 ps), so a relaxed    plan, section 10.3). The west ports are pessimistic on       off's hold at FF and SS in
+                    port model gives about +3 to -6 ps there.                    average but not at the tail, and the APB ports are           both modes on 1.3
+                                                                                 optimistic, so the port model is kept.
+   H3     Major     Hold buffers removed after recovery sit on the ends that     No buffer is removed after recovery. The needless buffers    ``recovery-check`` and ``vt-
+                    recovery slowed, so taking them down to the 10 ps margin     came from the router's padding beyond the margin, which is   mix`` on the 1.3 layout
+                    leaves hold below the worst before recovery and the          turned off, so they are never put in.
+                    recovery check fails, as on a 1 ps loss in runs record 007.
+   H4     Major     1.2 is built with its own settings, so a fix of the          Every 1.3 change of shared flow code is behind a setting     ``make release-sums`` with the
+                    dont_touch fault in shared code would drop 1.2's two hold    that only the 1.3 settings file sets, 1.2's file is as       1.2 rows, seen to fail on a
+                    buffers and change its final DEF, and the released sums      released, and 1.2's final DEF and netlist join the released  changed 1.2 DEF, and ``make
+                    held rows for 1.0 and 1.1 only.                              sums.                                                        signoff`` from a clean
+                                                                                                                                              checkout
+   H5     Major     The port budgets count from the block's own mean clock       The mean arrival of both clocks at SS and FF stays within 5  ``make clock-match`` on the
+                    arrival, so a tree one level shallower (about 295 ps at SS)  ps of 1.2's, with root padding if the tree changes.          1.3 views check against 1.2's,
+                    passes sign-off, while a parent balanced to 1.2 loses about                                                               and the Liberty views' clock
+                    34 ps of west-input setup and 24 ps of east-output hold at                                                                latency
+                    FF.
    =====  ========  ===========================================================  ===========================================================  ==============================

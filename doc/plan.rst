@@ -704,3 +704,170 @@ make, and its layout settings from its own file (``flow/grade_1250.tcl``).
 Every stage takes its 1.0 default where that file names nothing. ``make
 signoff`` compares the rebuilt 1.0 and 1.1 final DEFs and netlists with their
 released SHA-256 sums and fails on any difference.
+
+10 Hold and clock recovery of the 1.25 GHz grade
+================================================
+
+10.1 Targets
+------------
+
+Release 1.3 is a second layout of the grade, with release 1.2's RTL,
+function, period, pins, outline and clock interface. Every target of
+section 9 holds, and no figure of 1.2 may get worse: setup at SS in func of
+at least +11.0 ps, the port budgets, the Vt mix with no timing lost to
+recovery, the drop (2.63%, 2.88% scaled), the 590-cycle interval bound,
+workload power at TT of at most 91.9 mW, leakage after recovery of at most
+170.4, 18.0 and 11.4 uW at SS, TT and FF, and the floorplan within half a
+point of 52%. The aims are at most 2,389 hold buffers (1.1's count at
+889 ps), about 1,885 as the goal, and register skew at SS of at most
+32.4 ps. The mean clock arrival at the registers of clk_core and pclk at SS
+and FF stays within 5 ps of 1.2's, because the parent's tree is balanced to
+1.2's views and the port budgets count from the block's own mean arrival.
+
+1.3 is built by its own make under ``build/g1250b`` and signed off under the
+configuration ``hobby_ilp_1250b``, whose frozen start is the 1.2 final
+layout. Synthesis, floorplan and placement take 1.2's settings and give
+1.2's placement byte for byte, so every change below starts at the clock
+tree.
+
+10.2 Hold census of release 1.2
+-------------------------------
+
+The hold buffers of the 1.2 final layout were classed by cause and by the
+mode that needs them. A chain of hold buffers, each driving the next alone,
+is timed through its last output in the four scenes, and it is needed in a
+scene when the slack less its own delay on that path is below zero. The
+table below gives the buffers by cause and mode (``make hold-census``, runs
+record 015).
+
+.. table:: Hold buffers of release 1.2 by cause and mode
+
+   ================  ====  ==========  ===========  =====
+   Cause             Func  Shift only  Margin only  Total
+   ================  ====  ==========  ===========  =====
+   Logic             6     910         439          1,355
+   Port inputs       415   8           560          983
+   Register inputs   0     383         283          666
+   Memory inputs     76    0           381          457
+   Scan inputs       21    0           286          307
+   Mixed             0     0           2            2
+   Total             518   1,301       1,951        3,770
+   ================  ====  ==========  ===========  =====
+
+Three findings follow from it.
+
+- 1,951 buffers are needed in no scene, and 1,522 of them leave 10 ps or
+  more of slack at every corner in both modes without them. The router's
+  hold repair pads ends that already meet its margin, for coupling and
+  variation, up to 0.6% of the area in each call, and it is called at the
+  tree stage, inside setup repair and at global route.
+- 1,288 of the 1,301 shift-only buffers sit on pclk to clk_core paths, in
+  133 chains of 9.5 buffers on average, 124 ps at FF. In shift mode both
+  clock ports carry the tester clock, and the pclk tree's mean arrival
+  (206 ps at SS, 105 ps at FF) is far below clk_core's (340 and 181 ps), so
+  each crossing from the APB payload registers into the core and the kernel
+  memory needs that delay. Func removes these hold checks. 709 of these
+  buffers end at memory pins, whose views are typical only, so that share
+  is an estimate.
+- 415 of the 518 buffers that func needs are on port inputs, on the
+  ``px_data`` and ``tok_data`` branches, as section 9.7 intended.
+
+10.3 Flow against sign-off by port group
+----------------------------------------
+
+The flow's hold slack on global routes after repair (what hold repair saw)
+was compared with sign-off's on the 1.2 layout, endpoint by endpoint, grouped
+by sign-off's startpoint. The differences below are sign-off less flow, in ps
+(``scripts/hold_correlation.py --flow-prefix``, runs record 015).
+
+.. table:: Sign-off less flow hold slack on the 1.2 layout
+
+   ===========  =====  ======  =====  =====  =====
+   Group        Scene  Ends    Mean   p1     Min
+   ===========  =====  ======  =====  =====  =====
+   West ports   FF     167     15.3   -8.8   -9.0
+   West ports   SS     54      20.1   14.0   14.0
+   APB ports    FF     152     -2.2   -7.2   -7.2
+   APB ports    SS     68      -5.8   -12.1  -12.1
+   Scan ports   FF     6       7.4    -4.1   -4.1
+   Registers    FF     18,640  -0.3   -5.4   -13.0
+   All          FF     18,959  -0.2   -5.4   -13.0
+   ===========  =====  ======  =====  =====  =====
+
+The flow is pessimistic on the west ports on average but not at their tail
+(-9.0 ps at FF), and it reads the APB ports better than sign-off does. The
+port model is therefore kept as it is. On extracted routes the flow's worst
+difference is -7.2 ps, at memory inputs.
+
+10.4 Hold repair
+----------------
+
+Hold repair pads only the ends under its margin. The padding that the
+router adds beyond the margin is turned off, and the routing stage's margin
+rises from 10 to 15 ps instead. On global routes sign-off read up to 13.0 ps
+below the flow at FF (registers) and 12.1 ps at SS (APB ports), so an end
+repaired to 15 ps keeps about 2 ps at sign-off in the worst case seen, and
+5 ps or more at the first percentile. The tree stage keeps its 5 ps margin,
+since routing repairs again.
+
+The kit's delay cells (HB1xp67 to HB4xp67, RVT) are freed for hold repair
+alone. At FF and about 1.4 fF an HB4xp67 gives 42 ps for 0.102 um2, where a
+BUFx2 gives 15 ps for 0.073 um2, so a shift-only chain of 124 ps needs three
+cells instead of about nine. The cells stay barred for every other step.
+
+Both changes were judged at global route from the 1.2 placement (runs record
+015). The hold buffers after the routing stage's repair came to 2,663 with
+the delay cells alone and 1,560 with the padding off as well, against 3,770
+with 1.2's settings, and the flow's setup at SS rose from 9.7 to 15.1 ps,
+since fewer cells stand on near-critical paths.
+
+Hold buffers that became needless are thus not put in, rather than taken
+out after recovery. The recovery check reads the routed layout before
+recovery first, so nothing that recovery's floors protect is touched.
+
+10.5 The valid inputs
+---------------------
+
+Release 1.2 marked the nets of the setup paths from ``px_valid`` and
+``tok_valid`` dont_touch for hold repair, and yet its worst path carried two
+hold buffers behind the AO22 at the D pin. The routing stage's setup repair
+runs hold passes of its own before the nets are marked, and those placed
+them (169 hold buffers in three passes in 1.2's routing stage). In 1.3 the
+hold buffers whose input and output nets are both marked are taken out after
+setup repair (130 at global route, 9 at the tree stage), the paths are marked
+again, and hold repair pads the data branches. Ends that then still miss,
+such as ``px_valid``'s own hold into ``u_window_ctrl.intake_open``, get a
+second pass with the nets free.
+
+10.6 Memory clocks
+------------------
+
+The memory clock buffers stay fed two levels above the nearest register
+leaf. Sign-off's write setup on the 1.2 layout is +13.5 ps at the source
+memory and 47.8 to 55.6 ps at the window memories and base banks 2 and 3.
+One level more (about 45 ps at SS) would take the source memory below zero,
+and one level less costs about 260 hold buffers (runs record 006). Read
+captures keep over 470 ps. The memory inputs' share of the hold buffers
+falls with the delay cells and the repair margin alone.
+
+10.7 Clock tree and skew
+------------------------
+
+The tree is 1.2's: the same placement, builder settings and memory taps
+give the same tree, and so the same mean arrival. The builder balances the
+tree to about 10 ps nominal, and sign-off's register skew of 39.2 ps comes
+mostly from the 5% derates on the part of the clock paths that two registers
+do not share, which is close to the whole 340 ps insertion for registers on
+opposite branches of the root. A tree with less skew needs a shorter part
+below the divergence and a padded trunk above it that keeps the mean
+arrival. The attempts on that are recorded in runs record 016 with their
+figures.
+
+10.8 Releases kept
+------------------
+
+Every change of the shared flow is behind a setting that only
+``flow/grade_1250b.tcl`` sets, and ``flow/grade_1250.tcl`` is as released.
+The released sums gain 1.2's final DEF and netlist, so ``make signoff``
+fails when 1.0, 1.1 or 1.2 no longer rebuilds to its release. The router's
+own options stay in ``tools/``; the flow asks for them through a hook.
