@@ -83,20 +83,11 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12
 
 # The tree builder trades skew for slack unless it is bounded. 30 ps keeps
 # the registers on port paths within the allowed spread around their mean.
-set cluster_args {}
-if {[setting cts_cluster_size 0] > 0} {
-  lappend cluster_args -sink_clustering_size [setting cts_cluster_size 0]
-}
-if {[setting cts_cluster_diameter 0] > 0} {
-  lappend cluster_args -sink_clustering_max_diameter [setting cts_cluster_diameter 0]
-}
-
 clock_tree_synthesis \
-  -buf_list  [setting cts_buffers $clock_buffers] \
+  -buf_list  $clock_buffers \
   -root_buf  BUFx12_ASAP7_75t_R \
   -max_skew  [setting cts_max_skew 30] \
-  -no_inverters \
-  {*}$cluster_args
+  -no_inverters
 
 # ----------------------------------------------------------------------------
 # Memory clock pins onto leaves
@@ -216,13 +207,12 @@ read_sdc $sdc_file
 add_shift_mode $sdc_file
 
 # ----------------------------------------------------------------------------
-# Root padding
+# Mean clock arrival
 # ----------------------------------------------------------------------------
 
 # The parent balances its clocks to the block's mean arrival at the
-# registers. A tree of another depth is padded ahead of its root until the
-# mean, read here at SS on placement parasitics, is back at the figure of the
-# layout that it replaces.
+# registers, so a layout that replaces another may print it here, at SS on
+# placement parasitics, to compare the two trees.
 proc mean_clock_arrival {clock} {
   set total 0.0
   set count 0
@@ -240,42 +230,9 @@ proc mean_clock_arrival {clock} {
   return [expr {$total / $count}]
 }
 
-proc pad_clock_root {clock target} {
-  set pad_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-  set block [ord::get_db_block]
-  set mean [mean_clock_arrival $clock]
-  puts [format "CTS: %s mean arrival %.1f ps against %.1f ps" $clock $mean $target]
-  set count 0
-  while {$mean < $target - 2.5 && $count < 10} {
-    set port_net [[$block findBTerm $clock] getNet]
-    set pad [insert_buffer -net [get_nets [$port_net getName]] -buffer_cell [lindex $pad_cells end] \
-               -buffer_name ${clock}_root_pad -net_name ${clock}_root_pad_net]
-    set pad_inst [$block findInst [get_name $pad]]
-    [[$pad_inst findITerm Y] getNet] setSigType CLOCK
-    incr count
-
-    # The last pad takes the size that lands nearest the target
-    set best ""
-    foreach cell $pad_cells {
-      $pad_inst swapMaster [[ord::get_db] findMaster $cell]
-      estimate_parasitics -placement
-      set candidate [mean_clock_arrival $clock]
-      if {$best eq "" || abs($candidate - $target) < abs([lindex $best 1] - $target)} {
-        set best [list $cell $candidate]
-      }
-    }
-    $pad_inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-    estimate_parasitics -placement
-    set mean [mean_clock_arrival $clock]
-    puts [format "CTS: %s root pad %d (%s), mean arrival %.1f ps" $clock $count [lindex $best 0] $mean]
-  }
-}
-
-foreach {clock target} [setting clock_arrival {}] {
+if {[setting clock_arrival_report 0]} {
   estimate_parasitics -placement
-  if {$target > 0} {
-    pad_clock_root $clock $target
-  } else {
+  foreach clock {clk_core pclk} {
     puts [format "CTS: %s mean arrival %.1f ps" $clock [mean_clock_arrival $clock]]
   }
 }

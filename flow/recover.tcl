@@ -51,8 +51,8 @@ set checks {
 # each check the band must cover sign-off's slack less this stage's at the
 # worst path, less the lowest such difference at any endpoint near it. That
 # came to about 8 ps in func mode and 12.6 ps for setup in shift mode on the
-# routed block (runs record 007).
-set band 15.0
+# routed block (runs record 007). A layout's settings may widen it.
+set band [setting recover_band 15.0]
 
 set batch_size         500
 set retry_size         50

@@ -72,10 +72,6 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
   if {[setting hold_off_clear 0]} {
     repair_hold $hold_margin
   }
-  if {[setting hold_trim_floor 0] > 0} {
-    trim_hold_cells [setting hold_trim_floor 0]
-    repair_hold $hold_margin
-  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $build_dir/4_congestion_repair.rpt
