@@ -512,6 +512,44 @@ path-report: $(PATHS_LAYOUT) $(PATHS_SPEF)
 	[ $$status -eq 0 ] && grep -q '^path_report: pass' $(PATHS_DIR)/func_SS.log
 
 # ============================================================================
+# Timing at another clk_core period
+# ============================================================================
+
+# Setup and hold of a layout at every corner and in both modes, on the
+# parasitics of a sign-off run, with clk_core at PERIOD_TIMING_PS. Shift
+# clocks both ports from the tester, so only func depends on the period.
+PERIOD_TIMING_PS     ?= 889
+PERIOD_TIMING_LAYOUT ?= $(LAYOUT_DIR)/6_final.def
+PERIOD_TIMING_SPEF   ?= $(CHECK_VIEWS_SIGNOFF)/parasitics
+PERIOD_TIMING_DIR    := $(BUILD_DIR)/period_timing_$(PERIOD_TIMING_PS)
+
+.PHONY: period-timing
+
+period-timing:
+	@mkdir -p $(PERIOD_TIMING_DIR)
+	@rm -f $(PERIOD_TIMING_DIR)/summary.txt
+	@failed=0; \
+	for corner in SS TT FF; do \
+	  for mode in func shift; do \
+	    name=$${mode}_$${corner}; \
+	    CORNER=$$corner MODE=$$mode CORE_PERIOD_PS=$(PERIOD_TIMING_PS) LAYOUT=$(PERIOD_TIMING_LAYOUT) \
+	      SPEF=$(PERIOD_TIMING_SPEF)/$$corner.spef REPORT=$(PERIOD_TIMING_DIR)/$$name.rpt \
+	      openroad -no_init -exit scripts/period_timing.tcl > $(PERIOD_TIMING_DIR)/$$name.log 2>&1; status=$$?; \
+	    line=$$(grep '^period_timing: ' $(PERIOD_TIMING_DIR)/$$name.log | tail -1); \
+	    if [ $$status -ne 0 ] || [ "$${line#period_timing: pass }" = "$$line" ]; then \
+	      failed=1; \
+	      [ -n "$$line" ] || { tail -5 $(PERIOD_TIMING_DIR)/$$name.log; line="period_timing: FAIL $$mode $$corner exit $$status"; }; \
+	    fi; \
+	    echo "$$line" | tee -a $(PERIOD_TIMING_DIR)/summary.txt; \
+	  done; \
+	done; \
+	echo "clk_core $(PERIOD_TIMING_PS) ps, $(PERIOD_TIMING_LAYOUT)"; \
+	awk 'BEGIN { printf "%-6s %-6s %10s %10s %10s  %s\n", "Mode", "Corner", "Setup", "Hold", "TNS", "Result" } \
+	  $$5 == "setup" { printf "%-6s %-6s %10s %10s %10s  %s\n", $$3, $$4, $$6, $$9, $$12, $$2; next } \
+	  { printf "%-6s %-6s %10s %10s %10s  %s\n", $$3, $$4, "-", "-", "-", $$2 }' $(PERIOD_TIMING_DIR)/summary.txt; \
+	[ $$failed -eq 0 ]
+
+# ============================================================================
 # Threshold mix, leakage and utilization
 # ============================================================================
 
