@@ -538,7 +538,10 @@ period-timing:
 	    line=$$(grep '^period_timing: ' $(PERIOD_TIMING_DIR)/$$name.log | tail -1); \
 	    if [ $$status -ne 0 ] || [ "$${line#period_timing: pass }" = "$$line" ]; then \
 	      failed=1; \
-	      [ -n "$$line" ] || { tail -5 $(PERIOD_TIMING_DIR)/$$name.log; line="period_timing: FAIL $$mode $$corner exit $$status"; }; \
+	      case "$$line" in \
+	        "period_timing: FAIL "*) ;; \
+	        *) tail -5 $(PERIOD_TIMING_DIR)/$$name.log; line="period_timing: FAIL $$mode $$corner exit $$status" ;; \
+	      esac; \
 	    fi; \
 	    echo "$$line" | tee -a $(PERIOD_TIMING_DIR)/summary.txt; \
 	  done; \
