@@ -319,6 +319,29 @@ $(VIEWS_DIR)/hobby_ilp_%.lib: $(VIEWS_DIR)/hobby_ilp.spef
 	rm -f $@
 	$(VIEWS_ENV) CORNER=$* $(call run_layout,flow/timing_model.tcl,$(VIEWS_DIR)/timing_model_$*.log)
 
+# The hand-off SPEF taken from sign-off's own extraction, and the Liberty
+# views timed on it again. The flow's extraction reads long paths 1 to 3%
+# slower than sign-off's, which took release 1.3's views outside the views
+# check's bounds (runs record 016), so its sign-off steps run this after the
+# sign-off run. Sign-off writes one SPEF a corner, and the views take one,
+# so the three must be equal.
+SIGNOFF_PARASITICS ?= $(CHECK_VIEWS_SIGNOFF)/parasitics
+
+.PHONY: signoff-views
+
+signoff-views:
+	@for corner in $(VIEW_CORNERS); do \
+	  test -f $(SIGNOFF_PARASITICS)/$$corner.spef || { echo "signoff-views: FAIL, $(SIGNOFF_PARASITICS)/$$corner.spef is missing"; exit 1; }; \
+	  cmp -s $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/$$corner.spef \
+	    || { echo "signoff-views: FAIL, sign-off's $$corner parasitics differ from SS"; exit 1; }; \
+	done
+	cp $(SIGNOFF_PARASITICS)/SS.spef $(VIEWS_DIR)/hobby_ilp.spef
+	rm -f $(VIEWS_TIMING)
+	@for corner in $(VIEW_CORNERS); do \
+	  $(VIEWS_ENV) CORNER=$$corner $(call run_layout,flow/timing_model.tcl,$(VIEWS_DIR)/timing_model_$$corner.log) > /dev/null || exit 1; \
+	  echo "signoff-views: hobby_ilp_$$corner.lib from sign-off's parasitics"; \
+	done
+
 # The read-back check takes the views as they stand, with the sign-off run
 # of the same layout, and builds nothing. CHECK_VIEWS_ONLY picks sections.
 CHECK_VIEWS_SIGNOFF ?= $(BUILD_DIR)/signoff/hobby_ilp
@@ -909,7 +932,7 @@ GRADE_B_MAKE      = $(MAKE) --no-print-directory DESIGN=$(GRADE_DESIGN) BUILD_DI
                     FLOW_SETTINGS=flow/grade_1250b.tcl PIN_SOURCE=$(GRADE_B_PINS) SIGNOFF_CONFIG=$(GRADE_B_CONFIG) \
                     CHECK_VIEWS_SIGNOFF=$(GRADE_B_SIGNOFF) RECOVERY_AFTER=$(GRADE_B_SIGNOFF)/report.json \
                     LEF_REFERENCE=$(GRADE_DIR)/views/hobby_ilp.lef CLOCK_REFERENCE=$(GRADE_DIR)/reports/views_check.txt
-GRADE_B_SIGNOFF_STEPS := $(GRADE_SIGNOFF_STEPS) clock-match
+GRADE_B_SIGNOFF_STEPS := signoff-run signoff-views $(filter-out signoff-run,$(GRADE_SIGNOFF_STEPS)) clock-match period-timing
 GRADE_B_STEP     ?= synth
 
 .PHONY: grade-b grade-b-step grade-b-signoff clock-match

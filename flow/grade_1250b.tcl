@@ -17,3 +17,4 @@ set setting(route_hold_margin) 15
 # Recovery band: the flow read the tok_data[27] path 14.7 ps better than
 # sign-off after recovery, and the worst path 7.5 ps worse before it
 set setting(recover_band) 25
+set setting(recover_band_sides) max

@@ -54,6 +54,11 @@ set checks {
 # routed block (runs record 007). A layout's settings may widen it.
 set band [setting recover_band 15.0]
 
+# A swap to a slower twin only slows the paths through it, so a layout's
+# settings may keep cells off hold paths unprotected. Every endpoint in a
+# hold band is still held to its slack after each batch.
+set band_sides [setting recover_band_sides {max min}]
+
 set batch_size         500
 set retry_size         50
 set paths_per_endpoint 1000
@@ -165,7 +170,7 @@ proc path_band_nets {} {
   set nets {}
   foreach {name scene side} $::checks {
     set floor [lindex [dict get $::floors $name] 0]
-    if {$floor <= [dict get $::lowest_floor $side]} {
+    if {$floor <= [dict get $::lowest_floor $side] || $side ni $::band_sides} {
       continue
     }
     set paths [find_timing_paths -path_delay $side -scenes $scene -slack_max [expr {$floor + $::band}] \
@@ -207,7 +212,7 @@ proc in_band {insts} {
       }
       set near [dict exists $path_nets [$net getName]]
       set driver [driver_pin $net]
-      foreach side {max min} {
+      foreach side $::band_sides {
         if {$driver ne "" && [get_property $driver slack_$side] < [dict get $::lowest_floor $side] + $::band} {
           set near 1
         }
