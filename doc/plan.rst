@@ -860,10 +860,33 @@ mostly from the 5% derates on the part of the clock paths that two registers
 do not share, which is close to the whole 340 ps insertion for registers on
 opposite branches of the root. A tree with less skew needs a shorter part
 below the divergence and a padded trunk above it that keeps the mean
-arrival. The attempts on that are recorded in runs record 016 with their
-figures.
+arrival, and the builder chooses its own levels. Three changes were tried
+(runs record 016). A 20 ps skew bound built the same tree, since its own
+skew was already under it. Clusters of up to 40 registers on a leaf gave
+33.1 ps of register skew, but a pclk tree one level deeper, whose mean
+arrival rose by 28.7 ps at SS, and the builder could not build the clk_core
+tree alone with the clusters. Stronger clock buffers (BUFx8 to BUFx16f) made
+the clk_core tree 40 ps longer. None keeps both the aim and the mean arrival,
+so 1.3 keeps 1.2's tree and the skew aim stays open.
 
-10.8 Releases kept
+10.8 Recovery
+-------------
+
+Recovery keeps every cell on a path within a band of a check's worst slack
+(section 7.3). The band must cover sign-off's slack less the flow's at the
+worst path, less the lowest such difference at any endpoint near it. On the
+first 1.3 layout the flow read the worst path 7.5 ps below sign-off before
+recovery, and a west input path (``tok_data[27]`` into
+``u_window_ctrl.blk_pv[11]``, through three BUFx2 with slews of about
+120 ps) 14.7 ps above it after recovery, so the 15 ps band let recovery take
+77 ps from that path and sign-off's setup at SS fell from 26.1 to 20.7 ps.
+1.3 therefore takes a band of 25 ps. Cells on hold paths are left out of
+the band, because a slower twin only slows the paths through it, and every
+endpoint within the band of a hold check is still held to its slack after
+each batch of swaps. The wider setup band leaves more fast cells, so 1.3's
+leakage after recovery stays above 1.2's (runs record 016).
+
+10.9 Releases kept
 ------------------
 
 Every change of the shared flow is behind a setting that only

@@ -9,8 +9,9 @@ Flow runs
 Each row is one run that decided something, with its record beside this
 file. Setup slacks are at the slow corner and hold slacks at the fast corner,
 in ps, from the stage reached: the flow's own timing up to run 002 and in
-runs 004 and 012, sign-off's after extraction otherwise. Runs 011 to 014
-are of the 1.25 GHz grade at 800 ps, the others at 889 ps. Overflow is global
+runs 004 and 012, sign-off's after extraction otherwise. Runs 011 to 016
+are of the 1.25 GHz grade at 800 ps, the others at 889 ps; run 015's figures
+are the flow's on global routes. Overflow is global
 routing's, and the DRC count is the router's. Area counts the cells and the memories.
 
 .. table:: Runs
@@ -33,4 +34,6 @@ routing's, and the DRC count is the router's. Area counts the cells and the memo
    012   Sign-off       79cb678  +17.5  0       +8.4   0         0    n/a         Grade: 1.1 pins, kernel order
    013   Sign-off       63c6ce9  +11.0  0       +11.1  0         0    17,344      Grade closed
    014   Release        111f2a9  +11.0  0       +11.1  0         0    17,344      Release 1.2, SIGNOFF PASS
+   015   Global route   357a427  +15.1  n/a     +15.0  0         n/a  n/a         1.3: no padding, 15 ps margin
+   016   Sign-off       58a95a3  +26.1  0       +9.5   0         0    17,142      1.3: band 25 ps, sign-off SPEF
    ====  =============  =======  =====  ======  =====  ========  ===  ==========  =========================

@@ -31,6 +31,22 @@ hobby_ilp_1250,setup_slack_ns,0.011032
 hobby_ilp_1250,synth_cells,41423
 hobby_ilp_1250,timed_endpoints,47166
 hobby_ilp_1250,wire_length_um,385338
+hobby_ilp_1250b,bench_block_interval_cycles,589
+hobby_ilp_1250b,bench_cycles,10168
+hobby_ilp_1250b,bench_result_latency_cycles,1280
+hobby_ilp_1250b,cell_area_um2,7898.95
+hobby_ilp_1250b,core_area_um2,31797.4
+hobby_ilp_1250b,die_area_um2,31797.4
+hobby_ilp_1250b,excepted_endpoints,568
+hobby_ilp_1250b,exceptions,14
+hobby_ilp_1250b,hold_slack_ns,0.009546
+hobby_ilp_1250b,max_delays_ns,0.8
+hobby_ilp_1250b,period_ns,0.8
+hobby_ilp_1250b,power_mw,91.8269
+hobby_ilp_1250b,setup_slack_ns,0.026096
+hobby_ilp_1250b,synth_cells,41423
+hobby_ilp_1250b,timed_endpoints,47166
+hobby_ilp_1250b,wire_length_um,382519
 hobby_ilp_eco,bench_block_interval_cycles,589
 hobby_ilp_eco,bench_cycles,10168
 hobby_ilp_eco,bench_result_latency_cycles,1280
