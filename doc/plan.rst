@@ -837,7 +837,9 @@ hold buffers whose input and output nets are both marked are taken out after
 setup repair (130 at global route, 9 at the tree stage), the paths are marked
 again, and hold repair pads the data branches. Ends that then still miss,
 such as ``px_valid``'s own hold into ``u_window_ctrl.intake_open``, get a
-second pass with the nets free.
+second pass with the nets free. Only each endpoint's worst setup path from
+the valid inputs is marked, so a branch that is not the worst on global
+routes can still take a hold cell (runs record 016).
 
 10.6 Memory clocks
 ------------------

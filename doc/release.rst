@@ -6,7 +6,152 @@
 Hobby-ILP release notes
 ===========================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 of Hobby-ILP is a second layout of the 1.25 GHz grade, with
+release 1.2's RTL, function, period, pins, outline and clock interface. It
+replaces 1.2 pin for pin. It is built from commit ``ce4e74b``. ``make
+release`` at that commit, from a checkout without changes and an empty
+``build/``, rebuilt release 1.0, ran the 1.1 ECO, built 1.2 and 1.3, and
+signed off all four configurations with the release bars (``signoff run
+--release``, version 1.6d), each followed by the project's own checks on its
+layout and netlist (runs record 017). It took 156 minutes on 8 threads.
+
+.. code-block:: text
+
+   signoff pass signoff-run
+   signoff pass pre-recovery-slack
+   signoff pass recovery-check
+   signoff pass check-views
+   signoff pass scan-sim-final
+   signoff pass xcheck-final
+   signoff pass layout-check-final
+   signoff pass vt-mix
+   signoff pass utilization
+   signoff pass release-sums
+   SIGNOFF PASS hobby_ilp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   signoff pass eco signoff-run
+   signoff pass eco eco-paths
+   signoff pass eco check-views
+   signoff pass eco scan-sim-final
+   signoff pass eco xcheck-final
+   signoff pass eco layout-check-final
+   signoff pass eco vt-mix
+   signoff pass eco utilization
+   eco SIGNOFF PASS hobby_ilp_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff pass grade signoff-run
+   signoff pass grade pre-recovery-slack
+   signoff pass grade recovery-check
+   signoff pass grade check-views
+   signoff pass grade lef-pins
+   signoff pass grade scan-sim-final
+   signoff pass grade xcheck-final
+   signoff pass grade layout-check-final
+   signoff pass grade vt-mix
+   signoff pass grade utilization
+   grade SIGNOFF PASS hobby_ilp_1250: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff pass grade-b signoff-run
+   signoff pass grade-b signoff-views
+   signoff pass grade-b pre-recovery-slack
+   signoff pass grade-b recovery-check
+   signoff pass grade-b check-views
+   signoff pass grade-b lef-pins
+   signoff pass grade-b scan-sim-final
+   signoff pass grade-b xcheck-final
+   signoff pass grade-b layout-check-final
+   signoff pass grade-b vt-mix
+   signoff pass grade-b utilization
+   signoff pass grade-b clock-match
+   signoff pass grade-b period-timing
+   grade-b SIGNOFF PASS hobby_ilp_1250b: 31 passed; not applicable: antenna, rebuilt, levels
+
+1.1 Change
+----------
+
+1.3 changes the grade's layout after placement, by settings that only its
+own settings file sets (``flow/grade_1250b.tcl``, Implementation plan,
+section 10):
+
+- Hold repair pads only the ends under its margin, at 15 ps on global
+  routes, and may use the kit's delay cells. The router's padding of ends
+  that already met the margin accounted for 1,951 of 1.2's 3,770 hold
+  buffers.
+- Hold buffers that setup repair put on the valid inputs' paths before they
+  were marked are taken off, and hold repair pads the data branches.
+- Recovery takes a 25 ps setup band, because the flow read a west input
+  path 14.7 ps better than sign-off after recovery.
+- The hand-off SPEF is sign-off's own extraction, and the Liberty views are
+  timed on it (``signoff-views``), because the flow's extraction read long
+  paths 1 to 3% slower than sign-off's.
+
+Synthesis, floorplan, placement and the clock tree are 1.2's. The released
+sums gain 1.2's final DEF and netlist, so ``make signoff`` fails when 1.0,
+1.1 or 1.2 no longer rebuilds to its release.
+
+1.2 Closed
+----------
+
+All four configurations passed every check that applies, with the release
+bars. 1.3 met 800 ps at every corner in both modes: setup +26.1 ps at SS
+(1.2: +11.0 ps), hold +9.5 ps at FF (1.2: +11.1 ps), scan shift +4.87 ns.
+It carries 1,560 hold buffers and delay cells (1.2: 3,770), 3.7% SLVT and
+79.6% RVT cells, its drop is 2.63% (2.88% with the memory share scaled, an
+estimate), and its workload power is 91.8 mW (an estimate). Its mean clock
+arrival lies within 1.0 ps of 1.2's for both clocks at SS and FF
+(``clock-match``), and it meets setup and hold at an 889 ps clk_core period
+in both modes at every corner (``period-timing``). Releases 1.0, 1.1 and
+1.2 rebuilt to their released final DEFs and netlists byte for byte
+(``release-sums``).
+
+1.3 Open and estimated
+----------------------
+
+One target is missed and stands in ``signoff/pending``: 1.3's cell leakage
+after recovery is 199.5 / 23.1 / 14.6 uW at SS / TT / FF, above 1.2's
+170.4 / 18.0 / 11.4 uW (runs record 016). The points of sections 2.3, 3.3
+and 4.2 hold for 1.3 too. In addition:
+
+- The register skew aim of 32.4 ps at SS is missed (37.9 ps; 1.2:
+  39.2 ps).
+- One delay cell (86 ps at SS) stands on a ``px_valid`` path into
+  ``buf_data[0][24]`` (+28.4 ps), because only each endpoint's worst setup
+  path from the valid inputs is kept from hold repair.
+- Sign-off's worst hold is +9.5 ps at FF, on a scan link, where 1.2 had
+  +11.1 ps.
+- 1.3's SPEF and Liberty views rest on sign-off's extraction, 1.0 to 1.2's
+  on the flow's.
+
+1.4 Views
+---------
+
+The views below were written by the release run, under ``build/g1250b/``.
+They are not committed. Their SHA-256 sums, from that run, are given in the
+table. The GDS carries the date of the release commit, so a rebuild gives
+the same bytes.
+
+.. table:: Hand-off views of release 1.3
+
+   ==============================  ======================  ================================================================
+   File (under ``build/g1250b/``)  Contents                SHA-256
+   ==============================  ======================  ================================================================
+   ``pnr/6_final.gds``             Layout                  b86568a9fbeff272c83d90c0c03836f11058713aad4ab858617542f902f87dad
+   ``pnr/6_final.def``             Final layout (DEF)      f09defabf0490190fcbe6ebc4046a2aa67955b281a148d48a42b64c618b3d851
+   ``views/hobby_ilp.lef``         Abstract                04386f489996959c7b8ca6b9030d85341fa8f7b668cd514052452395363af6c1
+   ``views/hobby_ilp.v``           Final netlist           1d5b582fb00cf48d4f8e60498e904cc884507a604efd2d825efd72f083784f30
+   ``views/hobby_ilp.spef``        Parasitics (sign-off)   a44b91620c3ceed7af40213ebb6b001106e4ea72d2ead98768c14492fe53af83
+   ``views/hobby_ilp.sdc``         Constraints, func mode  f8f6894a2f119db264a28cdd6e0436360ef43e70f1e4a48a0e3abcd265e8ffff
+   ``views/hobby_ilp_SS.lib``      Timing model, SS        058b41e096ce698a46caa31a753e9b17c60bf59959b70169ab847c70ec6e8d9f
+   ``views/hobby_ilp_TT.lib``      Timing model, TT        1d6a66c2786c146058d5c8eef1b66d090659a60d2b03e2b85cd2941053ebd600
+   ``views/hobby_ilp_FF.lib``      Timing model, FF        16a94f315739d416ad3f90455d4766eef58a451f0355226bbfa5ae0d15cd8339
+   ==============================  ======================  ================================================================
+
+The views of 1.0, 1.1 and 1.2 from the same run have the sums of sections
+2.4, 3.4 and 4.3, except their GDS files, which carry the date of the
+release commit. 1.3's abstract has the size and pins of 1.2's
+(``lef-pins``).
+
+2 Release 1.2
 =============
 
 Release 1.2 of Hobby-ILP adds the 1.25 GHz grade, a second build of the
@@ -41,7 +186,7 @@ project's own checks on its layout and netlist (runs record 014). It took
    signoff pass grade vt-mix
    signoff pass grade utilization
 
-1.1 Change
+2.1 Change
 ----------
 
 The grade carries the function of release 1.1 at the ports, with one change
@@ -61,7 +206,7 @@ the pins of the 1.1 final layout. Its outline, pins and their order are
 1.1's, as sign-off's ``frozen`` check proved against the 1.1 final layout,
 and its abstract has the size and pins of the 1.1 abstract (``lef-pins``).
 
-1.2 Closed
+2.2 Closed
 ----------
 
 All three configurations passed every check that applies, with the release
@@ -75,10 +220,10 @@ cells, and recovery lost no sign-off figure. Its static drop is 2.63%, and
 and 1.1 rebuilt to their released final DEFs and netlists byte for byte
 (``release-sums``).
 
-1.3 Open and estimated
+2.3 Open and estimated
 ----------------------
 
-Nothing stands in ``signoff/pending``. The points of sections 2.3 and 3.2
+Nothing stands in ``signoff/pending``. The points of sections 3.3 and 4.2
 hold for the grade too. In addition:
 
 - The grade's worst setup path is its ``px_valid`` path (+11.0 ps), which
@@ -94,7 +239,7 @@ hold for the grade too. In addition:
 - Releases 1.0 and 1.1 do not guarantee the new order of a held kernel
   access, which there depends on the phase of the clocks.
 
-1.4 Views
+2.4 Views
 ---------
 
 The views below were written by the release run, under ``build/g1250/``.
@@ -118,12 +263,12 @@ the same bytes.
    ``views/hobby_ilp_FF.lib``      Timing model, FF        7d08392c8c1faf759b301cf45adfa92afed43215c7301ae1f2e398b730fe3483
    ==============================  ======================  ================================================================
 
-The 1.0 and 1.1 views from the same run have the sums of sections 2.4 and
-3.3, except their GDS files, which carry the date of the release commit. The
+The 1.0 and 1.1 views from the same run have the sums of sections 3.4 and
+4.3, except their GDS files, which carry the date of the release commit. The
 grade's abstract differs from 1.1's only inside the outline: its size and
 pins are 1.1's (``lef-pins``).
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 of Hobby-ILP is built from commit ``279a4e7``. It changes
@@ -164,7 +309,7 @@ layouts (runs record 010). It took 60 minutes on 8 threads.
    signoff pass eco vt-mix
    signoff pass eco utilization
 
-2.1 Change
+3.1 Change
 ----------
 
 In release 1.0 a STATUS_CLR write and a status event in the same clk_core
@@ -185,7 +330,7 @@ changes are the patches in ``eco/``. The ECO stage (``flow/eco.tcl``) added
 outline, clock tree and the placement of every 1.0 cell are unchanged, as
 sign-off's ``frozen`` check proved against the 1.0 final layout.
 
-2.2 Closed
+3.2 Closed
 ----------
 
 Both configurations passed every check that applies, with the release bars.
@@ -199,10 +344,10 @@ the ECO layout and netlist: scan shift through the eight chains, the
 four-state reset check, the floorplan, chain and routing-layer check, the Vt
 mix, the utilization and the read-back of the views.
 
-2.3 Open and estimated
+3.3 Open and estimated
 ----------------------
 
-Nothing stands in ``signoff/pending``. The points of section 3.2 hold for
+Nothing stands in ``signoff/pending``. The points of section 4.2 hold for
 release 1.1 too. In addition:
 
 - Sign-off's DRC reads a sample of the die's 10 um windows. Each run reads 68
@@ -217,7 +362,7 @@ release 1.1 too. In addition:
   Each changes only when, within the crossing's timing, an interrupt is set,
   and none was shown at nine clock phases. They are listed in the README.
 
-2.4 Views
+3.4 Views
 ---------
 
 The views below were written by the release run, under ``build/eco/``. They
@@ -241,7 +386,7 @@ and gave the same sum. The abstract is the 1.0 abstract, byte for byte.
    ``views/hobby_ilp_FF.lib``      Timing model, FF        a84cb30ab69367a9e439c297c533cf0ca769d8df5729153764dba58d231493c8
    ==============================  ======================  ================================================================
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 of Hobby-ILP is the flat ASAP7 hard macro built from commit
@@ -271,7 +416,7 @@ The RTL is that of the freeze (commit ``91f0f60``, equal to ``8933552``).
 The layout is the closing layout of runs record 008, rebuilt byte for byte
 (``6_final.def``, SHA-256 ``70452d3a...``).
 
-3.1 Closed
+4.1 Closed
 ----------
 
 Every target of the specification is met at every corner in both modes, with
@@ -286,7 +431,7 @@ scan shift through the eight chains, the four-state reset check, the
 floorplan, chain and routing-layer check, the Vt mix, the utilization, the
 recovery check and the read-back of the views.
 
-3.2 Open and estimated
+4.2 Open and estimated
 ----------------------
 
 Nothing stands in ``signoff/pending``. These points stay open or rest on
@@ -310,7 +455,7 @@ estimates:
 
 The README lists the rest of the known weaknesses.
 
-3.3 Views
+4.3 Views
 ---------
 
 The views below were written by the release run, under ``build/``. They are
@@ -321,7 +466,7 @@ not committed. Their SHA-256 sums, from that run, are given in the table.
    ==========================  ======================  ================================================================
    File (under ``build/``)     Contents                SHA-256
    ==========================  ======================  ================================================================
-   ``pnr/6_final.gds``         Layout (section 2.4)    75799d9c97932a798178ebe669c69b1565c77216652ebfdb5e6579df54e7e4ec
+   ``pnr/6_final.gds``         Layout (section 3.4)    75799d9c97932a798178ebe669c69b1565c77216652ebfdb5e6579df54e7e4ec
    ``views/hobby_ilp.lef``     Abstract                e6e4adad289371c1c40aa26dd9f8bddd66dc9221b10f1301e1c0ee67a53c737b
    ``views/hobby_ilp.v``       Final netlist           f4e7cba6de390af5fbed19986b9de65c6b40ccbfd79f1da976e2234b0a58b43d
    ``views/hobby_ilp.spef``    Parasitics              e02e09b964f8907cbe4171013a49053ebade6305e0a6ef725a86e2db269edec7
@@ -334,7 +479,7 @@ not committed. Their SHA-256 sums, from that run, are given in the table.
 The integration notes give what each view contains and how it was read back
 against the layout.
 
-3.4 Rebuilding
+4.4 Rebuilding
 --------------
 
 The build needs the tools and versions named in ``tools/``, the ASAP7
@@ -364,7 +509,7 @@ release 1.1 notes give sums that a rebuild reproduces. A Liberty view that
 differs can still be equal within its figures, and is then judged by
 ``make check-views``.
 
-4 Rebuilding
+5 Rebuilding
 ============
 
 The build needs the tools and versions named in ``tools/``, the ASAP7
@@ -374,11 +519,12 @@ release commit:
 
 .. code-block:: text
 
-   make release          # all three: layouts, ECO, grade, views, sign-off, own checks
+   make release          # all four: layouts, ECO, both grade layouts, views, sign-off, own checks
    make finish views     # release 1.0 alone, under build/pnr and build/views
    make eco              # release 1.0, then the ECO and its views under build/eco
    make grade            # releases 1.0 and 1.1, then the grade and its views under build/g1250
+   make grade-b          # releases 1.0 to 1.2, then release 1.3 and its views under build/g1250b
 
 Release 1.0 is rebuilt from the frozen RTL at any later commit, since the
 RTL, testbench and flow scripts of 1.0 stay as they are. Its views then carry
-the sums of section 3.3, except the GDS, whose dates follow the commit.
+the sums of section 4.3, except the GDS, whose dates follow the commit.

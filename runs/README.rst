@@ -36,4 +36,5 @@ routing's, and the DRC count is the router's. Area counts the cells and the memo
    014   Release        111f2a9  +11.0  0       +11.1  0         0    17,344      Release 1.2, SIGNOFF PASS
    015   Global route   357a427  +15.1  n/a     +15.0  0         n/a  n/a         1.3: no padding, 15 ps margin
    016   Sign-off       58a95a3  +26.1  0       +9.5   0         0    17,142      1.3: band 25 ps, sign-off SPEF
+   017   Release        ce4e74b  +26.1  0       +9.5   0         0    17,142      Release 1.3, SIGNOFF PASS
    ====  =============  =======  =====  ======  =====  ========  ===  ==========  =========================
