@@ -25,7 +25,8 @@ add_shift_mode $sdc_file
 load_wire_rc
 set_wire_rc -clock -layers {M5 M6}
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
+set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Hold read on global routes came out up to 3 ps better than on the
@@ -60,7 +61,7 @@ puts [format "Route: global routes, setup %.1f ps, hold %.1f ps" \
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup -max_passes 10
+  repair_setup_on_routes $dont_use_cells
   set hold_off_nets [keep_hold_off [setting hold_off_inputs {}]]
   if {[setting hold_off_clear 0]} {
     set hold_off_nets [clear_hold_off $hold_off_nets [setting hold_off_inputs {}]]

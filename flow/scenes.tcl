@@ -117,6 +117,35 @@ proc repair_hold {margin} {
   }
 }
 
+# Setup repair on global routes. By default it may size any cell towards the
+# slack it aims to keep in hand; a layout's settings may narrow it to the
+# cells of the paths that fail, through the router's hooks.
+proc repair_setup_on_routes {dont_use} {
+  set options {}
+  set scope [setting route_setup_scope all]
+  if {$scope ne "all"} {
+    if {[info procs setup_repair_options] eq ""} {
+      error "repair_setup_on_routes: setup repair of scope $scope needs the router's hooks (LAYOUT_HOOKS)"
+    }
+    set options [setup_repair_options $scope]
+  }
+  # A layout's settings may keep some cells, such as the fastest threshold,
+  # out of this repair alone; the stage's own list then stands again
+  set held [setting route_setup_dont_use {}]
+  if {[llength $held] > 0} {
+    set_dont_use $held
+  }
+  set margin [setting route_setup_margin {}]
+  if {$margin ne ""} {
+    lappend options -setup_margin $margin
+  }
+  repair_timing -setup -max_passes 10 {*}$options
+  if {[llength $held] > 0} {
+    unset_dont_use $held
+    set_dont_use $dont_use
+  }
+}
+
 # Stage report: a short summary in the log and the paths in a file
 proc write_stage_report {report} {
   report_checks -path_delay max -scenes SS -format slack_only
