@@ -54,6 +54,32 @@ set checks {
 # routed block (runs record 007). A layout's settings may widen it.
 set band [setting recover_band 15.0]
 
+# Paths from input ports may take a band of their own. Their input delay
+# counts from the clock's mean arrival at sign-off and from the flow's port
+# model here, and after recovery the flow read one west input path 14.7 ps
+# better than sign-off where it read register paths within 8 ps (runs
+# records 007 and 016). By default they take the band of the others.
+set port_band [setting recover_port_band $band]
+
+# A cell in a band is never swapped. A swap elsewhere may bring a path into
+# a band, though not below the floor by more than the keep widths, which a
+# layout's settings may set under the bands: each must still cover the
+# flow's error against sign-off on such paths. By default they are the
+# bands, and no swap brings any path into one.
+set keep      [setting recover_keep $band]
+set port_keep [setting recover_port_keep $port_band]
+
+# By default a cell that loads a net of a band path is kept as well. A
+# layout's settings may keep only the cells through whose pins such a path
+# runs, and leave the loads beside it to the rule that no endpoint in a
+# band loses slack.
+set band_loads [setting recover_band_loads 1]
+
+# The widths that the procs below read: the bands, except while swaps are
+# settled and judged
+set reach      $band
+set port_reach $port_band
+
 # A swap to a slower twin only slows the paths through it, so a layout's
 # settings may keep cells off hold paths unprotected. Every endpoint in a
 # hold band is still held to its slack after each batch.
@@ -140,13 +166,31 @@ proc electrical_violations {} {
 proc band_endpoints {} {
   set slacks {}
   foreach {name scene side} $::checks {
-    set limit [expr {[lindex [dict get $::floors $name] 0] + $::band}]
-    foreach path [find_timing_paths -path_delay $side -scenes $scene -slack_max $limit \
+    set floor [lindex [dict get $::floors $name] 0]
+    foreach path [find_timing_paths -path_delay $side -scenes $scene -slack_max [expr {$floor + $::reach}] \
                     -group_path_count 10000000 -endpoint_path_count 1] {
       dict set slacks $name,[get_full_name [get_property $path endpoint]] [get_property $path slack]
     }
+    foreach path [port_band_paths $side $scene $floor 1] {
+      set key $name,[get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $slacks $key] || $slack < [dict get $slacks $key]} {
+        dict set slacks $key $slack
+      }
+    }
   }
   return $slacks
+}
+
+# Paths from input ports within the port width, where it is wider than that
+# of the others; with no wider port width there are none to add
+proc port_band_paths {side scene floor per_endpoint} {
+  if {$::port_reach <= $::reach || $side ni $::band_sides} {
+    return {}
+  }
+  set inputs [all_inputs -no_clocks]
+  find_timing_paths -from $inputs -path_delay $side -scenes $scene -slack_max [expr {$floor + $::port_reach}] \
+    -group_path_count 10000000 -endpoint_path_count $per_endpoint -unique_paths_to_endpoint
 }
 
 # The timer keeps each pin's worst slack over every scene. That marks out the
@@ -168,39 +212,47 @@ proc driver_pin {net} {
 
 proc path_band_nets {} {
   set nets {}
+  set ::band_path_pins {}
   foreach {name scene side} $::checks {
     set floor [lindex [dict get $::floors $name] 0]
-    if {$floor <= [dict get $::lowest_floor $side] || $side ni $::band_sides} {
+    if {$side ni $::band_sides} {
       continue
     }
-    set paths [find_timing_paths -path_delay $side -scenes $scene -slack_max [expr {$floor + $::band}] \
-      -group_path_count 10000000 -endpoint_path_count $::paths_per_endpoint -unique_paths_to_endpoint]
+    set path_lists [list [port_band_paths $side $scene $floor $::paths_per_endpoint]]
+    if {$floor > [dict get $::lowest_floor $side]} {
+      lappend path_lists [find_timing_paths -path_delay $side -scenes $scene -slack_max [expr {$floor + $::reach}] \
+        -group_path_count 10000000 -endpoint_path_count $::paths_per_endpoint -unique_paths_to_endpoint]
+    }
 
-    set per_endpoint {}
-    foreach path $paths {
-      set endpoint [get_full_name [get_property $path endpoint]]
-      dict incr per_endpoint $endpoint
-      if {[dict get $per_endpoint $endpoint] >= $::paths_per_endpoint} {
-        error "Recover: $endpoint has $::paths_per_endpoint paths in the band of $name, raise paths_per_endpoint"
-      }
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin is_port]} {
-          set net [[$::block findBTerm [get_full_name $pin]] getNet]
-        } else {
-          set net [$::block findNet [get_full_name [get_property $pin net]]]
+    foreach paths $path_lists {
+      set per_endpoint {}
+      foreach path $paths {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        dict incr per_endpoint $endpoint
+        if {[dict get $per_endpoint $endpoint] >= $::paths_per_endpoint} {
+          error "Recover: $endpoint has $::paths_per_endpoint paths in the band of $name, raise paths_per_endpoint"
         }
-        if {$net eq "NULL"} {
-          error "Recover: [get_full_name $pin] of a band path has no net in the database"
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin is_port]} {
+            set net [[$::block findBTerm [get_full_name $pin]] getNet]
+          } else {
+            set net [$::block findNet [get_full_name [get_property $pin net]]]
+          }
+          if {$net eq "NULL"} {
+            error "Recover: [get_full_name $pin] of a band path has no net in the database"
+          }
+          dict set nets [$net getName] 1
+          dict set ::band_path_pins [get_full_name $pin] 1
         }
-        dict set nets [$net getName] 1
       }
     }
   }
   return $nets
 }
 
-# Names of the given cells that are on, or load a net of, a path in a band
+# Names of the given cells that are on, or (by default) load a net of, a
+# path in a band
 proc in_band {insts} {
   set path_nets [path_band_nets]
   set found {}
@@ -210,10 +262,15 @@ proc in_band {insts} {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
-      set near [dict exists $path_nets [$net getName]]
-      set driver [driver_pin $net]
+      if {$::band_loads} {
+        set near [dict exists $path_nets [$net getName]]
+        set pin [driver_pin $net]
+      } else {
+        set pin [sta::db_to_sta_pin $iterm]
+        set near [dict exists $::band_path_pins [get_full_name $pin]]
+      }
       foreach side $::band_sides {
-        if {$driver ne "" && [get_property $driver slack_$side] < [dict get $::lowest_floor $side] + $::band} {
+        if {$pin ne "" && [get_property $pin slack_$side] < [dict get $::lowest_floor $side] + $::reach} {
           set near 1
         }
       }
@@ -260,6 +317,15 @@ foreach {name scene side} $checks {
 # ----------------------------------------------------------------------------
 
 proc floors_kept {} {
+  set ::reach      $::keep
+  set ::port_reach $::port_keep
+  set kept [floors_kept_at_reach]
+  set ::reach      $::band
+  set ::port_reach $::port_band
+  return $kept
+}
+
+proc floors_kept_at_reach {} {
   set figures [check_figures]
   foreach {name scene side} $::checks {
     lassign [dict get $::floors $name] worst total
@@ -285,6 +351,15 @@ proc revert {entry} {
 # Takes back to LVT each of the entries that is swapped and lies in a band,
 # until none does, and returns them
 proc settle {entries} {
+  set ::reach      $::keep
+  set ::port_reach $::port_keep
+  set returned [settle_at_reach $entries]
+  set ::reach      $::band
+  set ::port_reach $::port_band
+  return $returned
+}
+
+proc settle_at_reach {entries} {
   set returned {}
   while {1} {
     set live [lmap entry $entries {
