@@ -585,6 +585,8 @@ period-timing:
 REPORTS_DIR           := $(BUILD_DIR)/reports
 VT_MIX_LAYOUT         ?= $(firstword $(wildcard $(LAYOUT_DIR)/6_final.def) $(LAYOUT_DIR)/2_place.def)
 VT_MIX_REPORT         ?= $(REPORTS_DIR)/vt_mix.txt
+# A release may bound its cell leakage at SS, TT and FF, in uW
+LEAKAGE_MOST_UW       ?=
 UTILIZATION_FLOORPLAN ?= $(LAYOUT_DIR)/1_floorplan.def
 UTILIZATION_FINAL     ?= $(LAYOUT_DIR)/6_final.def
 
@@ -593,7 +595,7 @@ UTILIZATION_FINAL     ?= $(LAYOUT_DIR)/6_final.def
 vt-mix: $(VT_MIX_LAYOUT)
 	@mkdir -p $(dir $(VT_MIX_REPORT))
 	@rm -f $(VT_MIX_REPORT)
-	@LAYOUT=$(VT_MIX_LAYOUT) REPORT=$(VT_MIX_REPORT) \
+	@LAYOUT=$(VT_MIX_LAYOUT) REPORT=$(VT_MIX_REPORT) LEAKAGE_MOST_UW="$(LEAKAGE_MOST_UW)" \
 	  openroad -no_init -exit scripts/vt_mix.tcl > $(VT_MIX_REPORT:.txt=.log) 2>&1; status=$$?; \
 	if [ $$status -eq 0 ] && grep -q '^vt_mix: pass' $(VT_MIX_REPORT:.txt=.log); then \
 	  cat $(VT_MIX_REPORT); \
@@ -931,7 +933,10 @@ GRADE_B_MAKE      = $(MAKE) --no-print-directory DESIGN=$(GRADE_DESIGN) BUILD_DI
                     CORE_PERIOD_PS=800 BENCH_PERIOD_NS=0.800 LAYOUT_VT="RVT LVT SLVT" \
                     FLOW_SETTINGS=flow/grade_1250b.tcl PIN_SOURCE=$(GRADE_B_PINS) SIGNOFF_CONFIG=$(GRADE_B_CONFIG) \
                     CHECK_VIEWS_SIGNOFF=$(GRADE_B_SIGNOFF) RECOVERY_AFTER=$(GRADE_B_SIGNOFF)/report.json \
-                    LEF_REFERENCE=$(GRADE_DIR)/views/hobby_ilp.lef CLOCK_REFERENCE=$(GRADE_DIR)/reports/views_check.txt
+                    LEF_REFERENCE=$(GRADE_DIR)/views/hobby_ilp.lef CLOCK_REFERENCE=$(GRADE_DIR)/reports/views_check.txt \
+                    LEAKAGE_MOST_UW="$(GRADE_B_LEAKAGE)"
+# 1.3 may leak no more than 1.2 after recovery (runs record 014), in uW
+GRADE_B_LEAKAGE  := 170.4 18.0 11.4
 GRADE_B_SIGNOFF_STEPS := signoff-run signoff-views $(filter-out signoff-run,$(GRADE_SIGNOFF_STEPS)) clock-match period-timing
 GRADE_B_STEP     ?= synth
 

@@ -16,6 +16,18 @@ set flavours     {RVT LVT SLVT}
 set slvt_most    32.0
 set rvt_least    30.0
 
+# A release may bound the cell leakage at SS, TT and FF, in uW, by
+# LEAKAGE_MOST_UW ("SS TT FF"); none is bounded without it
+set leakage_most {}
+if {[info exists ::env(LEAKAGE_MOST_UW)] && [string trim $::env(LEAKAGE_MOST_UW)] ne ""} {
+  set leakage_most [string trim $::env(LEAKAGE_MOST_UW)]
+  if {[llength $leakage_most] != 3
+      || [llength [lmap value $leakage_most {if {![string is double -strict $value]} {continue}; set value}]] != 3} {
+    puts "vt_mix: FAIL, LEAKAGE_MOST_UW '$leakage_most' is not three numbers (SS TT FF)"
+    exit 1
+  }
+}
+
 # ============================================================================
 # Views of the three corners
 # ============================================================================
@@ -186,6 +198,11 @@ if {$slvt_share > $slvt_most} {
 if {$rvt_share < $rvt_least} {
   lappend failures [format "RVT share %.1f%% below %.0f%%" $rvt_share $rvt_least]
 }
+foreach corner $corners most $leakage_most {
+  if {$most ne "" && $sum($corner) * 1e6 > $most} {
+    lappend failures [format "leakage at %s %.3f uW above %s uW" $corner [expr {$sum($corner) * 1e6}] $most]
+  }
+}
 
 foreach failure [lrange $failures 0 9] {
   lappend lines "FAIL $failure"
@@ -193,8 +210,12 @@ foreach failure [lrange $failures 0 9] {
 if {[llength $failures] > 0} {
   lappend lines "vt_mix: FAIL ([llength $failures] failures)"
 } else {
-  lappend lines [format "vt_mix: pass (SLVT %.1f%% at most %.0f%%, RVT %.1f%% at least %.0f%%)" \
-    $slvt_share $slvt_most $rvt_share $rvt_least]
+  set bound ""
+  if {[llength $leakage_most] == 3} {
+    set bound [format ", leakage at most %s uW at SS / TT / FF" [join $leakage_most " / "]]
+  }
+  lappend lines [format "vt_mix: pass (SLVT %.1f%% at most %.0f%%, RVT %.1f%% at least %.0f%%%s)" \
+    $slvt_share $slvt_most $rvt_share $rvt_least $bound]
 }
 
 file mkdir [file dirname $report]

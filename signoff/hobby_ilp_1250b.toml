@@ -213,6 +213,14 @@ command = "make -o build/g1250b/pnr/6_final.def vt-mix BUILD_DIR=build/g1250b DE
 says    = "FAIL SLVT share"
 needs   = ["build/g1250b/pnr/6_final.def", "build/g1250/design.json"]
 
+# 300 cells more in SLVT keep the share near 3% but leak more than 1.2
+[[fault]]
+name    = "leakage_1250b"
+build   = "python3 tests/cases/faults/def_fault.py slvt-count build/g1250b/pnr/6_final.def 300"
+command = "make -o build/g1250b/pnr/6_final.def vt-mix BUILD_DIR=build/g1250b DESIGN=build/g1250/design.json VT_MIX_LAYOUT=build/g1250b/pnr/6_final.def LEAKAGE_MOST_UW='170.4 18.0 11.4'"
+says    = "FAIL leakage at TT"
+needs   = ["build/g1250b/pnr/6_final.def", "build/g1250/design.json"]
+
 [[fault]]
 name    = "pin_moved_1250b"
 build   = "python3 tests/cases/faults/def_fault.py move-pin build/g1250b/pnr/6_final.def res_valid"

@@ -55,6 +55,24 @@ def slvt(path):
     print("def fault: %d RVT logic cells swapped to SLVT" % swapped)
 
 
+def slvt_count(path, count):
+    lines = read(path)
+    start, end = section(lines, "COMPONENTS")
+    count = int(count)
+    swapped = 0
+    for index in range(start + 1, end):
+        if swapped == count:
+            break
+        line, found = SWAPPED.subn(r"\1\2_ASAP7_75t_SL\3", lines[index])
+        if found:
+            lines[index] = line
+            swapped += 1
+    if swapped < count:
+        sys.exit("def fault: %d RVT logic cells found, %d asked for" % (swapped, count))
+    write(path, lines)
+    print("def fault: the first %d RVT logic cells swapped to SLVT" % swapped)
+
+
 def drop_memory(path, instance):
     lines = read(path)
     start, end = section(lines, "COMPONENTS")
@@ -189,6 +207,7 @@ def add_cells(path, master, count):
 
 USAGE = """usage:
   slvt DEF                every RVT logic cell to its SLVT twin
+  slvt-count DEF N        the first N RVT logic cells to their SLVT twins
   drop-memory DEF INST    memory INST and its pin connections removed
   move-pin DEF PIN        PIN moved to the middle of the north edge
   lift-wire DEF           one signal wire segment moved from M7 to M8
@@ -198,7 +217,7 @@ USAGE = """usage:
 
 
 if __name__ == "__main__":
-    commands = {"slvt": slvt, "drop-memory": drop_memory, "move-pin": move_pin,
+    commands = {"slvt": slvt, "slvt-count": slvt_count, "drop-memory": drop_memory, "move-pin": move_pin,
                 "lift-wire": lift_wire, "cut-chain": cut_chain,
                 "add-cells": add_cells}
     if len(sys.argv) < 3 or sys.argv[1] not in commands:
