@@ -42,8 +42,8 @@ hobby_ilp_1250b,exceptions,14
 hobby_ilp_1250b,hold_slack_ns,0.009546
 hobby_ilp_1250b,max_delays_ns,0.8
 hobby_ilp_1250b,period_ns,0.8
-hobby_ilp_1250b,power_mw,91.8269
-hobby_ilp_1250b,setup_slack_ns,0.026096
+hobby_ilp_1250b,power_mw,91.8079
+hobby_ilp_1250b,setup_slack_ns,0.026634
 hobby_ilp_1250b,synth_cells,41423
 hobby_ilp_1250b,timed_endpoints,47166
 hobby_ilp_1250b,wire_length_um,382519
