@@ -425,46 +425,53 @@ The parent must change the following for the grade:
 
 The same derate rule as in section 4 applies to the grade's timing models.
 
-9 Release 1.3, the grade's second layout
-========================================
+9 Release 1.3.1, the grade's second layout
+==========================================
 
-Release 1.3 is a second layout of the 1.25 GHz grade with release 1.2's
+Release 1.3.1 is a second layout of the 1.25 GHz grade with release 1.2's
 RTL, function, period, pins, outline and clock interface, and it replaces
-1.2 wherever 1.2 is used. Its outline, pins and their order are 1.2's, which
-sign-off's ``frozen`` check compares with the 1.2 final layout, and ``make
-lef-pins`` holds its abstract to the size and pins of 1.2's. It carries
-1,560 hold buffers and delay cells against 1.2's 3,770 and has +26.1 ps of
-setup slack at SS against 1.2's +11.0 ps (runs record 016).
+1.2 and release 1.3 wherever they are used. Its outline, pins and their
+order are 1.2's, which sign-off's ``frozen`` check compares with the 1.2
+final layout, and ``make lef-pins`` holds its abstract to the size and pins
+of 1.2's; the abstract is 1.3's byte for byte. It carries 1,560 hold
+buffers and delay cells against 1.2's 3,770, has +26.6 ps of setup slack at
+SS against 1.2's +11.0 ps, and leaks less than 1.2 (164.3 / 17.5 / 11.1 uW
+at SS / TT / FF against 170.4 / 18.0 / 11.4; runs record 019). 1.3 is 1.3.1
+with more leakage (199.5 / 23.1 / 14.6 uW), and every figure of this
+section that the two share is the same for both.
 
 9.1 Which release to use
 ------------------------
 
 .. table:: Release for each core
 
-   ========================  ===========  =================================================
-   clk_core of the core      Release      Reason
-   ========================  ===========  =================================================
-   800 ps (1.25 GHz)         1.3          Replaces 1.2 pin for pin, with the same clock
-                                          arrival, more setup slack and fewer hold cells
-   889 ps (1.125 GHz)        1.1 or 1.3   1.1 has less leakage and power; 1.3 guarantees
-                                          the order of a kernel access held by a frame
-                                          start, which 1.0 and 1.1 do not
-   ========================  ===========  =================================================
+   ========================  =============  =================================================
+   clk_core of the core      Release        Reason
+   ========================  =============  =================================================
+   800 ps (1.25 GHz)         1.3.1          Replaces 1.2 pin for pin, with the same clock
+                                            arrival, more setup slack, fewer hold cells and
+                                            less leakage
+   889 ps (1.125 GHz)        1.1 or 1.3.1   1.1 has less leakage and power; 1.3.1
+                                            guarantees the order of a kernel access held
+                                            by a frame start, which 1.0 and 1.1 do not
+   ========================  =============  =================================================
 
 Releases 1.0 and 1.1 do not guarantee that a kernel access held by a frame
 start ends after FRAME_DONE shows on ``irq``. Whether it does depends on the
 phase of the two clocks (design review, finding G6). A core at 889 ps whose
-software relies on that order should take release 1.3. ``make
-period-timing`` timed the 1.3 layout at an 889 ps clk_core period on
+software relies on that order should take release 1.3.1. ``make
+period-timing`` timed the 1.3.1 layout at an 889 ps clk_core period on
 sign-off's parasitics, in both modes at SS, TT and FF, and every setup and
-hold check passed (runs record 016). The table gives the worst slacks.
+hold check passed (runs record 019; 1.3's run gave the same figures but
++115.1 ps of setup at SS, runs record 016). The table gives the worst
+slacks.
 
-.. table:: Release 1.3 timed at an 889 ps clk_core period
+.. table:: Release 1.3.1 timed at an 889 ps clk_core period
 
    =====  ======  ==========  =========
    Mode   Corner  Setup (ps)  Hold (ps)
    =====  ======  ==========  =========
-   func   SS      +115.1      +30.9
+   func   SS      +115.6      +30.9
    func   TT      +251.1      +17.2
    func   FF      +323.5      +9.5
    shift  SS      +4,872.2    +30.9
@@ -476,7 +483,7 @@ Shift mode does not take the clk_core period, so its figures are those at
 800 ps.
 
 At 889 ps the port budgets of the interface specification hold with the
-margins above, since they are fixed times. The 1.3 views were written at
+margins above, since they are fixed times. The 1.3.1 views were written at
 800 ps, and their arcs do not depend on the period, so a parent at 889 ps
 takes them as they are. The grade's cell leakage and workload power are
 higher than 1.1's (Hobby-ILP README, targets of each release).
@@ -484,30 +491,31 @@ higher than 1.1's (Hobby-ILP README, targets of each release).
 9.2 Clock latency
 -----------------
 
-The parent's tree was balanced to 1.2's views, and 1.3's mean clock arrival
+The parent's tree was balanced to 1.2's views, and 1.3.1's mean clock arrival
 at the registers stays within 5 ps of 1.2's at SS and FF for both clocks
 (``make clock-match``), so a parent balanced to 1.2 needs no change. The
-table gives both, from ``make check-views`` on each release's views (1.3's
-netlist and SPEF column is timed on sign-off's SPEF).
+table gives both, from ``make check-views`` on each release's views (1.3.1's
+netlist and SPEF column is timed on sign-off's SPEF). 1.3.1's figures equal
+1.3's, since recovery changes no clock cell.
 
-.. table:: Clock insertion delay of releases 1.2 and 1.3
+.. table:: Clock insertion delay of releases 1.2 and 1.3.1
 
-   ========  ======  ======================  ======================  =============  =============
-   Clock     Corner  Liberty 1.2 (ps)        Liberty 1.3 (ps)        Sign-off 1.2   Sign-off 1.3
-   ========  ======  ======================  ======================  =============  =============
+   ========  ======  ======================  ======================  =============  ==============
+   Clock     Corner  Liberty 1.2 (ps)        Liberty 1.3.1 (ps)      Sign-off 1.2   Sign-off 1.3.1
+   ========  ======  ======================  ======================  =============  ==============
    clk_core  SS      261.5 - 373.5           263.4 - 374.9           339.9          339.3
    clk_core  TT      185.4 - 262.9           187.2 - 264.5           238.4          238.0
    clk_core  FF      142.1 - 199.8           143.8 - 201.4           180.9          180.6
    pclk      SS      190.4 - 214.2           192.8 - 217.5           206.1          207.1
    pclk      TT      130.7 - 147.9           132.2 - 150.0           141.7          142.3
    pclk      FF      97.0 - 110.3            98.0 - 111.6            105.3          105.7
-   ========  ======  ======================  ======================  =============  =============
+   ========  ======  ======================  ======================  =============  ==============
 
 9.3 Views
 ---------
 
-1.3's SPEF is sign-off's own extraction of the final layout, and its
-Liberty views are timed on that SPEF (``make signoff-views``, run after the
+1.3.1's SPEF, as 1.3's, is sign-off's own extraction of the final layout,
+and its Liberty views are timed on that SPEF (``make signoff-views``, run after the
 sign-off run). The flow's own extraction read long paths 1 to 3% slower than
 sign-off's, which put the views' worst setup at SS 7.3 ps and the APB input
 arc 19.2 ps below sign-off, outside the views check's bounds. With

@@ -886,10 +886,31 @@ recovery, and a west input path (``tok_data[27]`` into
 the band, because a slower twin only slows the paths through it, and every
 endpoint within the band of a hold check is still held to its slack after
 each batch of swaps. The wider setup band leaves more fast cells, so 1.3's
-leakage after recovery stays above 1.2's (runs record 016).
+leakage after recovery stayed above 1.2's (runs record 016). Release 1.3.1
+replaces that band by those of section 10.9.
 
-10.9 Releases kept
-------------------
+10.9 Recovery bands by path class
+---------------------------------
+
+The 25 ps band of section 10.8 was needed only for input paths. Release
+1.3.1 gives register paths a band of 15 ps and input paths one of 25 ps, and
+lets a swap bring a register path to within 12 ps of a check's worst slack
+(input paths not into their band). The widths rest on the flow's slack
+against sign-off's at every endpoint within 40 ps of the worst on two
+recovered 1.3 layouts: relative to the worst path, the flow read register
+paths at most 11.5 ps better than sign-off, input paths 18.8 ps, and hold
+5.3 ps (runs record 018). Only cells through whose pins a band path runs
+are kept; a cell that only loads a net of such a path may be swapped, and
+the change of its input load is judged with every other effect of a batch:
+every endpoint within the keep widths keeps its slack, and every check its
+worst and total negative slack.
+The routing stage stays as released: its all-cell sizing adds the SLVT
+cells, but each trial that narrowed it left sign-off setup under the
++11.0 ps that 1.3 must keep (runs record 018). ``vt-mix`` holds 1.3's
+leakage to 1.2's 170.4 / 18.0 / 11.4 uW at SS / TT / FF.
+
+10.10 Releases kept
+-------------------
 
 Every change of the shared flow is behind a setting that only
 ``flow/grade_1250b.tcl`` sets, and ``flow/grade_1250.tcl`` is as released.

@@ -6,8 +6,135 @@
 Hobby-ILP release notes
 ===========================
 
-1 Release 1.3
+1 Release 1.3.1
+===============
+
+Release 1.3.1 of Hobby-ILP replaces release 1.3. It is the same layout of
+the 1.25 GHz grade up to the routed and filled database, byte for byte, with
+another threshold recovery, and it meets the leakage target that 1.3
+missed. It replaces 1.2 and 1.3 pin for pin. It is built from commit
+``47a801a``. ``make release`` at that commit, from a checkout without
+changes and an empty ``build/``, rebuilt release 1.0, ran the 1.1 ECO, built
+1.2 and 1.3.1, and signed off all four configurations with the release bars
+(``signoff run --release``, version 1.6d), each followed by the project's
+own checks on its layout and netlist (runs record 019). It took 135
+minutes on 8 threads.
+
+.. code-block:: text
+
+   signoff pass signoff-run
+   signoff pass pre-recovery-slack
+   signoff pass recovery-check
+   signoff pass check-views
+   signoff pass scan-sim-final
+   signoff pass xcheck-final
+   signoff pass layout-check-final
+   signoff pass vt-mix
+   signoff pass utilization
+   signoff pass release-sums
+   SIGNOFF PASS hobby_ilp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   signoff pass eco signoff-run
+   signoff pass eco eco-paths
+   signoff pass eco check-views
+   signoff pass eco scan-sim-final
+   signoff pass eco xcheck-final
+   signoff pass eco layout-check-final
+   signoff pass eco vt-mix
+   signoff pass eco utilization
+   eco SIGNOFF PASS hobby_ilp_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff pass grade signoff-run
+   signoff pass grade pre-recovery-slack
+   signoff pass grade recovery-check
+   signoff pass grade check-views
+   signoff pass grade lef-pins
+   signoff pass grade scan-sim-final
+   signoff pass grade xcheck-final
+   signoff pass grade layout-check-final
+   signoff pass grade vt-mix
+   signoff pass grade utilization
+   grade SIGNOFF PASS hobby_ilp_1250: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff pass grade-b signoff-run
+   signoff pass grade-b signoff-views
+   signoff pass grade-b pre-recovery-slack
+   signoff pass grade-b recovery-check
+   signoff pass grade-b check-views
+   signoff pass grade-b lef-pins
+   signoff pass grade-b scan-sim-final
+   signoff pass grade-b xcheck-final
+   signoff pass grade-b layout-check-final
+   signoff pass grade-b vt-mix
+   signoff pass grade-b utilization
+   signoff pass grade-b clock-match
+   signoff pass grade-b period-timing
+   grade-b SIGNOFF PASS hobby_ilp_1250b: 31 passed; not applicable: antenna, rebuilt, levels
+
+1.1 Change
+----------
+
+Recovery keeps register paths within 15 ps and input paths within 25 ps of
+each check's worst slack, where 1.3 kept all paths within 25 ps. A swap may
+bring a register path to within 12 ps of the worst but no input path into
+its band, and only the cells through whose pins a band path runs are kept;
+every endpoint within those widths keeps its slack after each batch
+(Implementation plan, section 10.9; runs record 018). The settings sit in
+``flow/grade_1250b.tcl``; the shared recovery script takes them at defaults
+that leave 1.0 to 1.2 as released. ``vt-mix`` now fails when 1.3.1's cell
+leakage is above 1.2's at SS, TT or FF.
+
+1.2 Closed
+----------
+
+All four configurations passed every check that applies, with the release
+bars. 1.3.1's cell leakage after recovery is 164.3 / 17.5 / 11.1 uW at SS / TT / FF
+(1.2: 170.4 / 18.0 / 11.4; 1.3: 199.5 / 23.1 / 14.6), with 2.0% SLVT and
+82.5% RVT cells. Its setup at SS is +26.6 ps, hold at FF +9.5 ps, and every other
+figure of section 2.2 holds for it, the power at 91.8 mW (an estimate).
+Releases 1.0, 1.1 and 1.2 rebuilt to their released final DEFs and netlists
+byte for byte (``release-sums``).
+
+1.3 Open and estimated
+----------------------
+
+Nothing stands in ``signoff/pending``. The points of section 2.3 hold for
+1.3.1, except the leakage, and those of sections 3.3, 4.3 and 5.2 too. In
+addition, the 12 ps to which a swap may bring a register path rests on the
+flow's slack against sign-off's on two layouts of one floorplan (runs
+record 018).
+
+1.4 Views
+---------
+
+The views below were written by the release run, under ``build/g1250b/``.
+They are not committed. Their SHA-256 sums, from that run, are given in the
+table. The GDS carries the date of the release commit, so a rebuild gives
+the same bytes. The abstract and the constraints are 1.3's, byte for byte.
+
+.. table:: Hand-off views of release 1.3.1
+
+   ==============================  ======================  ================================================================
+   File (under ``build/g1250b/``)  Contents                SHA-256
+   ==============================  ======================  ================================================================
+   ``pnr/6_final.gds``             Layout                  541aba1cd555433aea90c815c75839d713e1c8522f62d6dcec67976c9210efdd
+   ``pnr/6_final.def``             Final layout (DEF)      f30fbfd430c0562728271656afa9439d6ee47a63cb92316343108986bd22eb00
+   ``views/hobby_ilp.lef``         Abstract                04386f489996959c7b8ca6b9030d85341fa8f7b668cd514052452395363af6c1
+   ``views/hobby_ilp.v``           Final netlist           d53cbbf60814317feb83f9943e5192b0c5bee54a27294220bb10dcf3d9701f7d
+   ``views/hobby_ilp.spef``        Parasitics (sign-off)   b83f30a4e198faed041e0c3af45787d0075dea10bb3d194bf992bbe1d54876b6
+   ``views/hobby_ilp.sdc``         Constraints, func mode  f8f6894a2f119db264a28cdd6e0436360ef43e70f1e4a48a0e3abcd265e8ffff
+   ``views/hobby_ilp_SS.lib``      Timing model, SS        6ebcc318cfb8680d003d30da73f207fd2b1b2f1f3f65a1859a13607baaa6fec5
+   ``views/hobby_ilp_TT.lib``      Timing model, TT        f852ee141de5f3c6f362891aedcd18aa4b62c401fee179b1915719197bb8be8e
+   ``views/hobby_ilp_FF.lib``      Timing model, FF        64de73754f37291c520d444f6b35b6a9a17c14ef498bf4a25c00d16411102312
+   ==============================  ======================  ================================================================
+
+The views of 1.0, 1.1 and 1.2 from the same run have the sums of sections
+3.4, 4.4 and 5.3, except their GDS files, which carry the date of the
+release commit. Release 1.3 is rebuilt at its own commit, ``ce4e74b``, with
+the sums of section 2.4.
+
+2 Release 1.3
 =============
+
+Release 1.3 is replaced by release 1.3.1 (section 1), which meets the
+leakage target that 1.3 missed. It is kept here as it was released.
 
 Release 1.3 of Hobby-ILP is a second layout of the 1.25 GHz grade, with
 release 1.2's RTL, function, period, pins, outline and clock interface. It
@@ -66,7 +193,7 @@ layout and netlist (runs record 017). It took 156 minutes on 8 threads.
    signoff pass grade-b period-timing
    grade-b SIGNOFF PASS hobby_ilp_1250b: 31 passed; not applicable: antenna, rebuilt, levels
 
-1.1 Change
+2.1 Change
 ----------
 
 1.3 changes the grade's layout after placement, by settings that only its
@@ -89,7 +216,7 @@ Synthesis, floorplan, placement and the clock tree are 1.2's. The released
 sums gain 1.2's final DEF and netlist, so ``make signoff`` fails when 1.0,
 1.1 or 1.2 no longer rebuilds to its release.
 
-1.2 Closed
+2.2 Closed
 ----------
 
 All four configurations passed every check that applies, with the release
@@ -104,13 +231,13 @@ in both modes at every corner (``period-timing``). Releases 1.0, 1.1 and
 1.2 rebuilt to their released final DEFs and netlists byte for byte
 (``release-sums``).
 
-1.3 Open and estimated
+2.3 Open and estimated
 ----------------------
 
-One target is missed and stands in ``signoff/pending``: 1.3's cell leakage
-after recovery is 199.5 / 23.1 / 14.6 uW at SS / TT / FF, above 1.2's
-170.4 / 18.0 / 11.4 uW (runs record 016). The points of sections 2.3, 3.3
-and 4.2 hold for 1.3 too. In addition:
+One target was missed and stood in ``signoff/pending`` at that commit:
+1.3's cell leakage after recovery is 199.5 / 23.1 / 14.6 uW at SS / TT /
+FF, above 1.2's 170.4 / 18.0 / 11.4 uW (runs record 016). The points of sections 3.3, 4.3
+and 5.2 hold for 1.3 too. In addition:
 
 - The register skew aim of 32.4 ps at SS is missed (37.9 ps; 1.2:
   39.2 ps).
@@ -122,7 +249,7 @@ and 4.2 hold for 1.3 too. In addition:
 - 1.3's SPEF and Liberty views rest on sign-off's extraction, 1.0 to 1.2's
   on the flow's.
 
-1.4 Views
+2.4 Views
 ---------
 
 The views below were written by the release run, under ``build/g1250b/``.
@@ -147,11 +274,11 @@ the same bytes.
    ==============================  ======================  ================================================================
 
 The views of 1.0, 1.1 and 1.2 from the same run have the sums of sections
-2.4, 3.4 and 4.3, except their GDS files, which carry the date of the
+3.4, 4.4 and 5.3, except their GDS files, which carry the date of the
 release commit. 1.3's abstract has the size and pins of 1.2's
 (``lef-pins``).
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 of Hobby-ILP adds the 1.25 GHz grade, a second build of the
@@ -186,7 +313,7 @@ project's own checks on its layout and netlist (runs record 014). It took
    signoff pass grade vt-mix
    signoff pass grade utilization
 
-2.1 Change
+3.1 Change
 ----------
 
 The grade carries the function of release 1.1 at the ports, with one change
@@ -206,7 +333,7 @@ the pins of the 1.1 final layout. Its outline, pins and their order are
 1.1's, as sign-off's ``frozen`` check proved against the 1.1 final layout,
 and its abstract has the size and pins of the 1.1 abstract (``lef-pins``).
 
-2.2 Closed
+3.2 Closed
 ----------
 
 All three configurations passed every check that applies, with the release
@@ -220,10 +347,10 @@ cells, and recovery lost no sign-off figure. Its static drop is 2.63%, and
 and 1.1 rebuilt to their released final DEFs and netlists byte for byte
 (``release-sums``).
 
-2.3 Open and estimated
+3.3 Open and estimated
 ----------------------
 
-Nothing stands in ``signoff/pending``. The points of sections 3.3 and 4.2
+Nothing stands in ``signoff/pending``. The points of sections 4.3 and 5.2
 hold for the grade too. In addition:
 
 - The grade's worst setup path is its ``px_valid`` path (+11.0 ps), which
@@ -239,7 +366,7 @@ hold for the grade too. In addition:
 - Releases 1.0 and 1.1 do not guarantee the new order of a held kernel
   access, which there depends on the phase of the clocks.
 
-2.4 Views
+3.4 Views
 ---------
 
 The views below were written by the release run, under ``build/g1250/``.
@@ -263,12 +390,12 @@ the same bytes.
    ``views/hobby_ilp_FF.lib``      Timing model, FF        7d08392c8c1faf759b301cf45adfa92afed43215c7301ae1f2e398b730fe3483
    ==============================  ======================  ================================================================
 
-The 1.0 and 1.1 views from the same run have the sums of sections 3.4 and
-4.3, except their GDS files, which carry the date of the release commit. The
+The 1.0 and 1.1 views from the same run have the sums of sections 4.4 and
+5.3, except their GDS files, which carry the date of the release commit. The
 grade's abstract differs from 1.1's only inside the outline: its size and
 pins are 1.1's (``lef-pins``).
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 of Hobby-ILP is built from commit ``279a4e7``. It changes
@@ -309,7 +436,7 @@ layouts (runs record 010). It took 60 minutes on 8 threads.
    signoff pass eco vt-mix
    signoff pass eco utilization
 
-3.1 Change
+4.1 Change
 ----------
 
 In release 1.0 a STATUS_CLR write and a status event in the same clk_core
@@ -330,7 +457,7 @@ changes are the patches in ``eco/``. The ECO stage (``flow/eco.tcl``) added
 outline, clock tree and the placement of every 1.0 cell are unchanged, as
 sign-off's ``frozen`` check proved against the 1.0 final layout.
 
-3.2 Closed
+4.2 Closed
 ----------
 
 Both configurations passed every check that applies, with the release bars.
@@ -344,10 +471,10 @@ the ECO layout and netlist: scan shift through the eight chains, the
 four-state reset check, the floorplan, chain and routing-layer check, the Vt
 mix, the utilization and the read-back of the views.
 
-3.3 Open and estimated
+4.3 Open and estimated
 ----------------------
 
-Nothing stands in ``signoff/pending``. The points of section 4.2 hold for
+Nothing stands in ``signoff/pending``. The points of section 5.2 hold for
 release 1.1 too. In addition:
 
 - Sign-off's DRC reads a sample of the die's 10 um windows. Each run reads 68
@@ -362,7 +489,7 @@ release 1.1 too. In addition:
   Each changes only when, within the crossing's timing, an interrupt is set,
   and none was shown at nine clock phases. They are listed in the README.
 
-3.4 Views
+4.4 Views
 ---------
 
 The views below were written by the release run, under ``build/eco/``. They
@@ -386,7 +513,7 @@ and gave the same sum. The abstract is the 1.0 abstract, byte for byte.
    ``views/hobby_ilp_FF.lib``      Timing model, FF        a84cb30ab69367a9e439c297c533cf0ca769d8df5729153764dba58d231493c8
    ==============================  ======================  ================================================================
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 of Hobby-ILP is the flat ASAP7 hard macro built from commit
@@ -416,7 +543,7 @@ The RTL is that of the freeze (commit ``91f0f60``, equal to ``8933552``).
 The layout is the closing layout of runs record 008, rebuilt byte for byte
 (``6_final.def``, SHA-256 ``70452d3a...``).
 
-4.1 Closed
+5.1 Closed
 ----------
 
 Every target of the specification is met at every corner in both modes, with
@@ -431,7 +558,7 @@ scan shift through the eight chains, the four-state reset check, the
 floorplan, chain and routing-layer check, the Vt mix, the utilization, the
 recovery check and the read-back of the views.
 
-4.2 Open and estimated
+5.2 Open and estimated
 ----------------------
 
 Nothing stands in ``signoff/pending``. These points stay open or rest on
@@ -455,7 +582,7 @@ estimates:
 
 The README lists the rest of the known weaknesses.
 
-4.3 Views
+5.3 Views
 ---------
 
 The views below were written by the release run, under ``build/``. They are
@@ -466,7 +593,7 @@ not committed. Their SHA-256 sums, from that run, are given in the table.
    ==========================  ======================  ================================================================
    File (under ``build/``)     Contents                SHA-256
    ==========================  ======================  ================================================================
-   ``pnr/6_final.gds``         Layout (section 3.4)    75799d9c97932a798178ebe669c69b1565c77216652ebfdb5e6579df54e7e4ec
+   ``pnr/6_final.gds``         Layout (section 4.4)    75799d9c97932a798178ebe669c69b1565c77216652ebfdb5e6579df54e7e4ec
    ``views/hobby_ilp.lef``     Abstract                e6e4adad289371c1c40aa26dd9f8bddd66dc9221b10f1301e1c0ee67a53c737b
    ``views/hobby_ilp.v``       Final netlist           f4e7cba6de390af5fbed19986b9de65c6b40ccbfd79f1da976e2234b0a58b43d
    ``views/hobby_ilp.spef``    Parasitics              e02e09b964f8907cbe4171013a49053ebade6305e0a6ef725a86e2db269edec7
@@ -479,7 +606,7 @@ not committed. Their SHA-256 sums, from that run, are given in the table.
 The integration notes give what each view contains and how it was read back
 against the layout.
 
-4.4 Rebuilding
+5.4 Rebuilding
 --------------
 
 The build needs the tools and versions named in ``tools/``, the ASAP7
@@ -509,7 +636,7 @@ release 1.1 notes give sums that a rebuild reproduces. A Liberty view that
 differs can still be equal within its figures, and is then judged by
 ``make check-views``.
 
-5 Rebuilding
+6 Rebuilding
 ============
 
 The build needs the tools and versions named in ``tools/``, the ASAP7
@@ -523,8 +650,11 @@ release commit:
    make finish views     # release 1.0 alone, under build/pnr and build/views
    make eco              # release 1.0, then the ECO and its views under build/eco
    make grade            # releases 1.0 and 1.1, then the grade and its views under build/g1250
-   make grade-b          # releases 1.0 to 1.2, then release 1.3 and its views under build/g1250b
+   make grade-b          # releases 1.0 to 1.2, then release 1.3.1 and its views under build/g1250b
+
+Release 1.3 is rebuilt by ``make grade-b`` at its own commit, ``ce4e74b``,
+since 1.3.1 changed its settings file.
 
 Release 1.0 is rebuilt from the frozen RTL at any later commit, since the
 RTL, testbench and flow scripts of 1.0 stay as they are. Its views then carry
-the sums of section 4.3, except the GDS, whose dates follow the commit.
+the sums of section 5.3, except the GDS, whose dates follow the commit.
