@@ -905,8 +905,9 @@ the change of its input load is judged with every other effect of a batch:
 every endpoint within the keep widths keeps its slack, and every check its
 worst and total negative slack.
 The routing stage stays as released: its all-cell sizing adds the SLVT
-cells, but each trial that narrowed it left sign-off setup under the
-+11.0 ps that 1.3 must keep (runs record 018). ``vt-mix`` holds 1.3's
+cells, but the trials that narrowed it lost setup; the two taken to
+sign-off read +6.8 and +4.4 ps, under the +11.0 ps that 1.3 must keep
+(runs record 018). ``vt-mix`` holds 1.3's
 leakage to 1.2's 170.4 / 18.0 / 11.4 uW at SS / TT / FF.
 
 10.10 Releases kept
