@@ -100,7 +100,29 @@ the clock figures, the hold census and the port skew are those of runs
 record 016. The power fell by 0.02 mW against 1.3's 91.83 mW, with the
 leakage.
 
-2 Continuous integration
+2 DRC draws
+===========
+
+Sign-off's DRC reads 68 of the die's 338 windows in each draw. After the
+release run, the drc check alone ran on 1.3.1's final layout (final DEF
+``f30fbfd4...``) with ``--seed`` 1 to 4, each with its own ``--out`` and
+3 jobs, two at a time; the release run's own drc is the default draw. Every
+draw passed, with the marker counts of the same draws on 1.3 (runs record
+016), since recovery changes only the cells' thresholds.
+
+.. table:: DRC draws on 1.3.1
+
+   =======  =======  ======  ===================================  ======
+   Draw     Windows  Rules   Markers in rules stock blocks break  Result
+   =======  =======  ======  ===================================  ======
+   default  68       258     35,667 in 14 rules                   pass
+   seed 1   68       258     35,614 in 13 rules                   pass
+   seed 2   68       258     37,776 in 14 rules                   pass
+   seed 3   68       258     36,725 in 14 rules                   pass
+   seed 4   68       258     36,268 in 14 rules                   pass
+   =======  =======  ======  ===================================  ======
+
+3 Continuous integration
 ========================
 
 ``make ci NUM_THREADS=4`` on a clean clone of ``47a801a``, beside the
