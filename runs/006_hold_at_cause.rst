@@ -125,5 +125,6 @@ sign-off's ``clocks`` bars, which passed.
 ==========
 
 Vt recovery was left unchanged for this run, so its leakage and slack figures
-are not the milestone's. The whole sign-off run, with the scan shift and
-four-state checks on this layout, comes with the closing run.
+are not those of the closing run at the frozen RTL. The whole sign-off run,
+with the scan shift and four-state checks on this layout, comes with the
+closing run.

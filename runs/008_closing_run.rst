@@ -1,5 +1,5 @@
 .. ============================================================================
-.. 008_closing_run.rst : closing run of the RTL-freeze milestone
+.. 008_closing_run.rst : closing run at the RTL freeze
 .. ============================================================================
 
 ======================================
