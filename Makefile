@@ -660,7 +660,7 @@ signoff-run:
 	tail -40 $(REPORTS_DIR)/signoff_command.log; \
 	[ $$status -eq 0 ] && tail -n 1 $(REPORTS_DIR)/signoff_command.log | grep -Eq '^SIGNOFF PASS( |$$)'
 
-# Releases 1.0, 1.1 and 1.2 must rebuild to their released final layouts
+# Releases 1.0, 1.1, 1.2 and 1.3.1 must rebuild to their released final layouts
 # and netlists, whatever a later layout's settings are
 RELEASED_SUMS := runs/released.sha256
 
