@@ -1055,6 +1055,50 @@ ci-early: place
 	signoff run signoff/hobby_ilp.toml --early $(LAYOUT_DIR)/2_place.def -j $(NUM_THREADS) --out $(BUILD_DIR)/signoff/early
 
 # ============================================================================
+# Targets
+# ============================================================================
+
+.PHONY: help
+
+help:
+	@printf '%s\n' \
+	  'Checks and releases' \
+	  '  ci                  function checks, synthesis, equivalence and placement, as CI runs them' \
+	  '  signoff             all four releases to GDS and views, each signed off with the own checks' \
+	  '  release             signoff from an empty build/ on a clean checkout, with the release bars' \
+	  '  release-sums        rebuilt final DEFs and netlists against runs/released.sha256' \
+	  '' \
+	  'Release 1.0, under build/' \
+	  '  synth equivalence   synthesis, and its netlist proved equal to the RTL' \
+	  '  floorplan place cts route recover finish' \
+	  '                      layout stages, each saving its database' \
+	  '  views               GDS, abstract, Liberty views, netlist, SPEF and SDC' \
+	  '  bench               testbench runs on the RTL' \
+	  '  bench-columns       workload run at COLUMNS=N search columns' \
+	  '  scan-sim xcheck     scan shift and four-state reset runs on the placed and synthesized netlists' \
+	  '  hold-census         hold buffers by cause, flow hold slack against sign-off' \
+	  '  path-report         worst path of each port group and memory side on sign-off parasitics' \
+	  '  period-timing       setup and hold at PERIOD_TIMING_PS (889) in both modes at every corner' \
+	  '  layout-image        final layout with its units coloured (LAYOUT_IMAGE)' \
+	  '' \
+	  'Release 1.1, under build/eco/' \
+	  '  eco                 1.0, then the patches of eco/ and the ECO stage on the 1.0 database' \
+	  '  eco-bench eco-model patched testbench and model' \
+	  '  eco-mutants         hand-made mutants of the 1.1 interrupt logic' \
+	  '  eco-signoff         sign-off and own checks of 1.1' \
+	  '' \
+	  'Release 1.2, under build/g1250/' \
+	  '  grade               1.1 sources with grade/rtl.patch, laid out at 800 ps with the 1.1 pins' \
+	  '  grade-step          one target of the grade (GRADE_STEP=T)' \
+	  '  grade-signoff       sign-off and own checks of 1.2' \
+	  '' \
+	  'Release 1.3.1, under build/g1250b/' \
+	  '  grade-b             the grade with flow/grade_1250b.tcl and the 1.2 pins' \
+	  '  grade-b-step        one target of 1.3.1 (GRADE_B_STEP=T)' \
+	  '  signoff-views       sign-off SPEF as the hand-off SPEF, Liberty views timed on it' \
+	  '  grade-b-signoff     sign-off and own checks of 1.3.1'
+
+# ============================================================================
 # Cleaning
 # ============================================================================
 
