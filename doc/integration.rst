@@ -486,7 +486,7 @@ At 889 ps the port budgets of the interface specification hold with the
 margins above, since they are fixed times. The 1.3.1 views were written at
 800 ps, and their arcs do not depend on the period, so a parent at 889 ps
 takes them as they are. The grade's cell leakage and workload power are
-higher than 1.1's (Hobby-ILP README, targets of each release).
+higher than 1.1's (Hobby-ILP release notes, sections 3.2 and 4.2).
 
 9.2 Clock latency
 -----------------

@@ -6,6 +6,33 @@
 Hobby-ILP release notes
 ===========================
 
+Hobby-ILP is released as one block in four sign-off configurations. Release
+1.0 is the block at 889 ps, and 1.1 is 1.0 with one change of function,
+made as an ECO on the 1.0 routed database. Release 1.2 is the 1.25 GHz grade,
+which runs clk_core at 800 ps and replaces 1.1 pin for pin where a core needs
+the speed. Release 1.3 was a second layout of the grade, and 1.3.1 replaces
+it, with 1.3's layout up to routing and another threshold recovery. The
+releases are listed in the table below. Which release a core should take,
+and why, is given in the integration notes (Hobby-ILP integration notes,
+section 9.1).
+
+.. table:: Releases
+
+   =======  ====================  ========  =======  ===========  ==============================
+   Release  Configuration         clk_core  Commit   Runs record  State
+   =======  ====================  ========  =======  ===========  ==============================
+   1.0      ``hobby_ilp``         889 ps    a73b782  009          Released
+   1.1      ``hobby_ilp_eco``     889 ps    279a4e7  010          Released
+   1.2      ``hobby_ilp_1250``    800 ps    111f2a9  014          Released, replaced by 1.3.1
+   1.3      ``hobby_ilp_1250b``   800 ps    ce4e74b  017          Replaced by 1.3.1
+   1.3.1    ``hobby_ilp_1250b``   800 ps    47a801a  019          Released
+   =======  ====================  ========  =======  ===========  ==============================
+
+Each release run rebuilds the earlier releases, and ``make signoff`` holds
+1.0, 1.1, 1.2 and 1.3.1 to the final DEF and netlist sums of their release
+runs (Hobby-ILP sign-off checks, section 3). Each section below gives a
+release's sign-off, its change, its figures, what stays open and its views.
+
 1 Release 1.3.1
 ===============
 
@@ -90,16 +117,74 @@ bars. 1.3.1's cell leakage after recovery is 164.3 / 17.5 / 11.1 uW at SS / TT /
 82.5% RVT cells. Its setup at SS is +26.6 ps, hold at FF +9.5 ps, and every other
 figure of section 2.2 holds for it, the power at 91.8 mW (an estimate).
 Releases 1.0, 1.1 and 1.2 rebuilt to their released final DEFs and netlists
-byte for byte (``release-sums``).
+byte for byte (``release-sums``). Sign-off's drc check, run alone on the
+final layout with ``--seed`` 1 to 4, read four more draws of 68 windows and
+passed each, with 1.3's marker counts (runs record 019).
+
+The table below gives 1.3.1's figures from the release run at ``47a801a``
+(runs record 019), against 1.2's where the target is 1.2's own figure.
+Release 1.3 had the same figures except for the threshold mix and the
+leakage, given in brackets, setup (+26.1 ps) and 889 ps setup (+115.1 ps).
+
+.. table:: Figures of release 1.3.1
+
+   ============================  ===========================  =====================================  ================================
+   Target                        Required                     Measured                               Source
+   ============================  ===========================  =====================================  ================================
+   clk_core setup at SS, 5% OCV  800 ps, at least +11.0 ps    +26.6 ps worst slack (vprod_q)         Sign-off, func mode, goal
+   Hold at FF (and SS, TT)       met, 15 ps route margin      +9.5 ps worst slack                    Sign-off, both modes
+   Scan shift at 100 MHz         met                          +4.87 ns setup, +9.5 ps hold           Sign-off, shift mode
+   Port budgets                  320 / 360 / 2,000 ps         met, port skew 27.5 ps                 Sign-off ``slack``, ``clocks``
+   Mean clock arrival            within 5 ps of 1.2's         0.3 to 1.0 ps from 1.2's (sign-off)    ``clock-match``
+   Register skew at SS (aim)     32.4 ps at most              37.9 ps, missed (1.2: 39.2 ps)         Sign-off ``clocks``
+   Block interval                590 cycles (bound)           589 cycles                             Sign-off ``bench``
+   Result latency                exactly 1,280 cycles         1,280 cycles                           Sign-off ``bench``
+   Pins and outline of 1.2       held                         ports, pins, order, outline equal      Sign-off ``frozen``, lef-pins
+   Starting utilization          52% within 0.5 point         52.32% (7,393 um2 of cells)            Utilization script
+   Static IR drop                3% per rail                  2.63%; 2.88% with memory power         Sign-off ``ir``; plan 9.10
+                                                              scaled (estimates)
+   SLVT share                    32% at most                  2.0% (7.2% before recovery;            Vt mix script
+                                                              1.3: 3.7%)
+   RVT share                     30% at least                 82.5% (74.9% before recovery;          Vt mix script
+                                                              1.3: 79.6%)
+   No timing lost to recovery    every check                  no sign-off slack worse                Recovery check
+   Cell leakage at SS / TT / FF  170.4 / 18.0 / 11.4 uW       164.3 / 17.5 / 11.1 uW (1.3:           Vt mix script
+                                                              199.5 / 23.1 / 14.6, missed)
+   Power, workload at TT         91.9 mW at most              91.8 mW (estimate)                     Sign-off ``power``
+   Hold buffers (aim)            2,389 at most, 1,885 goal    1,560 (1.2: 3,770)                     Hold census
+   889 ps timing, both modes     met at SS, TT, FF            setup +115.6 ps, hold +9.5 ps          ``period-timing``
+   DRC, LVS                      clean                        0 markers beyond a stock block         Sign-off ``drc``, ``lvs``
+   Cells                         none                         41,423 at synthesis, 47,639 placed     Sign-off ``size``, ``placement``
+   ============================  ===========================  =====================================  ================================
 
 1.3 Open and estimated
 ----------------------
 
 Nothing stands in ``signoff/pending``. The points of section 2.3 hold for
 1.3.1, except the leakage, and those of sections 3.3, 4.3 and 5.2 too. In
-addition, the 12 ps to which a swap may bring a register path rests on the
-flow's slack against sign-off's on two layouts of one floorplan (runs
-record 018).
+addition:
+
+- Recovery lets a swap bring a register path to within 12 ps of the worst
+  setup slack. That width rests on the flow's slack against sign-off's on
+  two recovered layouts of one floorplan, which needed up to 11.5 ps (runs
+  record 018). Another layout needs it measured again, and the recovery
+  check is what holds it.
+- The cell leakage at FF is 0.26 uW under 1.2's (11.14 against 11.38 uW).
+- 1.3.1 starts recovery with 3,425 SLVT cells, as 1.3 did, against 1.2's
+  2,887, because the routing stage's setup repair sizes every cell together
+  (8,992 threshold swaps). The trials that narrowed that repair lost setup.
+  The two taken to sign-off read +6.8 and +4.4 ps, under the +11.0 ps that
+  1.3.1 keeps, and the others read no better in the flow (runs record 018).
+- Only each endpoint's worst setup path from the valid inputs is marked, so
+  hold repair put one delay cell (86 ps at SS) on another ``px_valid``
+  branch, into ``buf_data[0][24]``. It is now the worst valid path
+  (+28.5 ps, above the block's worst of +26.6 ps).
+- With ``scan_en`` at 1, OpenSTA passes no rising edge through a clock gate,
+  so the flow's shift-mode scenes leave the registers behind the 30 clock
+  gates untimed. Shift-mode hold repair and the hold census's shift column
+  may miss paths there, which sign-off times (by reasoning; not run).
+  ``period-timing`` reads run-time copies of the SEQ Liberty files without
+  that condition, so that its shift runs time those registers.
 
 1.4 Views
 ---------
@@ -347,6 +432,38 @@ cells, and recovery lost no sign-off figure. Its static drop is 2.63%, and
 and 1.1 rebuilt to their released final DEFs and netlists byte for byte
 (``release-sums``).
 
+The table below gives the grade's figures from the release run at
+``111f2a9`` (runs record 014), whose layout equals that of runs record 013.
+Its block interval and power come from the workload with the worst-case
+block.
+
+.. table:: Figures of release 1.2, the 1.25 GHz grade
+
+   ============================  =====================  ===================================  ================================
+   Target                        Required               Measured                             Source
+   ============================  =====================  ===================================  ================================
+   clk_core setup at SS, 5% OCV  800 ps                 +11.0 ps worst slack (``px_valid``)  Sign-off, func mode, goal
+   Hold at FF (and SS, TT)       met                    +11.1 ps worst slack                 Sign-off, both modes
+   Scan shift at 100 MHz         met                    +4.87 ns setup, +11.1 ps hold        Sign-off, shift mode
+   Port budgets                  320 / 360 / 2,000 ps   met, port skew 28.3 ps               Sign-off ``slack``, ``clocks``
+   Block interval                600 cycles at most     589 cycles                           Testbench workload run (1.1)
+   Result latency                exactly 1,280 cycles   1,280 cycles                         Testbench workload run
+   Bit-exact against the model   every block            12 of 12 runs, RTL and netlists      Sign-off ``bench``, ``gatesim``
+   Pins and outline of 1.1       held                   ports, pins, order, outline equal    Sign-off ``frozen``, lef-pins
+   Starting utilization          52% within 0.5 point   52.32% (7,393 um2 of cells)          Utilization script
+   Static IR drop                3% per rail            2.63%; 2.88% with memory power       Sign-off ``ir``; plan 9.10
+                                                        scaled (estimates)
+   SLVT share                    32% at most            2.0% (5.8% before recovery)          Vt mix script
+   RVT share                     30% at least           83.0% (76.4% before recovery)        Vt mix script
+   No timing lost to recovery    every check            no sign-off slack worse              Recovery check
+   Cell leakage at SS / TT / FF  recorded               170.4 / 17.97 / 11.38 uW (before     Vt mix script
+                                                        recovery 252.7 / 31.35 / 19.87)
+   DRC, LVS                      clean                  0 markers beyond a stock block       Sign-off ``drc``, ``lvs``
+   Cells                         none                   41,423 at synthesis, 49,927 placed   Sign-off ``size``, ``placement``
+   Hold buffers                  none                   3,770 (1.1: 2,389)                   Hold census
+   Power, workload at TT         none                   91.9 mW (estimate)                   Sign-off ``power``
+   ============================  =====================  ===================================  ================================
+
 3.3 Open and estimated
 ----------------------
 
@@ -354,17 +471,23 @@ Nothing stands in ``signoff/pending``. The points of sections 4.3 and 5.2
 hold for the grade too. In addition:
 
 - The grade's worst setup path is its ``px_valid`` path (+11.0 ps), which
-  still has two hold buffers behind its last gate, because the routing
-  stage's hold repair put them there despite the setting that marks those
-  nets (runs record 013).
-- The grade has 3,770 hold buffers (1.1: 2,389) and 39.2 ps of register
-  clock skew (1.1: 32.4 ps).
+  still has two hold buffers behind the AO22 at its D pin. The routing
+  stage's setup repair runs hold passes of its own before the valid paths
+  are marked dont_touch, and those put them there (runs record 013). 1.3
+  takes such buffers off after setup repair (Implementation plan, section
+  10.5).
+- The grade has 3,770 hold buffers (1.1: 2,389), 1,951 of them needed in no
+  scene, which the router's padding beyond the margin put in
+  (Implementation plan, section 10.2), and 39.2 ps of register clock skew
+  (1.1: 32.4 ps).
 - Its cell leakage is 170.4 / 17.97 / 11.38 uW at SS / TT / FF, against 1.1's
   117.2 / 9.71 / 6.24 uW.
 - The scaled drop of 2.88% rests on the abstract memory views and lies close
   to the 3% limit.
 - Releases 1.0 and 1.1 do not guarantee the new order of a held kernel
-  access, which there depends on the phase of the clocks.
+  access, which there depends on the phase of the clocks (design review,
+  finding G6). The testbench's clocks happen to meet at a safe phase at
+  889 ps.
 
 3.4 Views
 ---------
@@ -471,6 +594,58 @@ the ECO layout and netlist: scan shift through the eight chains, the
 four-state reset check, the floorplan, chain and routing-layer check, the Vt
 mix, the utilization and the read-back of the views.
 
+The table below gives release 1.1's figures from its release run, unless a
+row names another source. Release 1.0 had the same figures except where the
+table gives both. Figures through the memories rest on their abstract,
+typical-only models and are estimates.
+
+.. table:: Figures of release 1.1
+
+   ============================  =====================  ===================================  ================================
+   Target                        Required               Measured                             Source
+   ============================  =====================  ===================================  ================================
+   clk_core setup at SS, 5% OCV  889 ps                 +25.7 ps worst slack                 Sign-off, func mode
+   Hold at FF (and SS, TT)       met                    +11.5 ps worst slack                 Sign-off, both modes
+   Scan shift at 100 MHz         met                    +4.87 ns setup, +11.5 ps hold        Sign-off, shift mode
+   Setup / hold uncertainty      27 ps / 8 ps           in the constraints, checked          Sign-off ``sdc``
+   Port budgets                  320 / 360 / 2,000 ps   met, port skew 19.5 ps               Sign-off ``slack``, ``clocks``
+   Block interval                600 cycles at most     589 cycles (1.0 case: 576)           Testbench workload run (1.1)
+   Result latency                exactly 1,280 cycles   1,280 cycles                         Testbench workload run
+   Bit-exact against the model   every block            12 of 12 runs, RTL and netlists      Sign-off ``bench``, ``gatesim``
+   Outline                       31,700 to 31,800 um2   252.18 x 126.09 um, 31,797 um2       Sign-off ``goals``
+   Starting utilization          52%, 2:1               52.05%                               Utilization script
+   Routing layers                M1 to M7, M8/M9 power  M2 to M7 used, M8/M9 supply only     Sign-off ``routing``
+   Static IR drop                3% per rail            2.47% (17.3 mV, estimate)            Sign-off ``ir``
+   SLVT share                    32% at most            0.0%                                 Vt mix script
+   RVT share                     30% at least           87.7% (1.0: 87.6%)                   Vt mix script
+   No timing lost to recovery    every check            no sign-off slack worse              Recovery check, 1.0 build
+   Cell leakage at SS / TT / FF  none                   117.2 / 9.71 / 6.24 uW               Vt mix script
+   DRC, LVS                      clean                  0 markers beyond a stock block       Sign-off ``drc``, ``lvs``
+   Cells                         about 50,000 (plan)    40,590 at synthesis, 47,988 placed   Sign-off ``size``, ``placement``
+                                                        (1.0: 40,567 and 47,950)
+   Power, workload at TT         none                   87.8 mW (1.0 case: 87.3, estimates)  Sign-off ``power``, run 014
+   STATUS_CLR against an event   section 8.3            26 of 26 rows (1.0 RTL: 12 fail)     Testbench ``registers`` run
+   Event in every handshake      section 8.3            3,288 of 3,288 events, 4 phases,     Status sweep, ``eco-mutants``
+   cycle of a STATUS_CLR                                0.889 and 1.6 ns (1.0 RTL: 16 of
+                                                        24 rows fail at each period)
+   ECO cells added / removed     150 / 120 at most      38 / 0                               Sign-off ``frozen``, ``goals``
+   ECO cells moved, resized      none moved             0, 0                                 Sign-off ``frozen``, ``goals``
+   ECO nets rerouted             300 at most            88                                   Sign-off ``frozen``, ``goals``
+   Held from 1.0                 ports, pins, outline,  unchanged, one clock sink added      Sign-off ``frozen``
+                                 clock tree, placement
+   ============================  =====================  ===================================  ================================
+
+The block interval is measured by the workload run of the release 1.1
+testbench, whose case ends with the worst block of the implementation plan
+(section 2.1), a first block of a block row at step 16 with 157 words and a
+source word at each source read of the search before it. That run gave 589
+cycles against the plan's bound of 590, in ``make eco-bench`` and in
+sign-off's ``bench`` check of ``hobby_ilp_eco`` (figure
+``bench_block_interval_cycles``), in a run of CI's release 1.1 function
+checks in which the lock, design, bench, coverage and mutants checks all
+passed. The release run measured 576 on the 1.0 case, which has no such
+block.
+
 4.3 Open and estimated
 ----------------------
 
@@ -482,12 +657,32 @@ release 1.1 too. In addition:
   cells, so six more runs of the drc check alone (``--seed`` 1 to 6) read the
   same ECO layout. Seeds 2 and 5 covered the main group of new cells, seeds 1
   to 3 the cells at ``late_count[0]``, and none found a violation.
-- The testbench places each event against the clear's cycle as found from a
-  STATUS read's snapshot cycle, since the ports do not show the clear's
-  cycle, and aligns pclk at one phase (Hobby-ILP testbench, section 4).
-- Five hand-made mutants of the new interrupt logic survive the testbench.
-  Each changes only when, within the crossing's timing, an interrupt is set,
-  and none was shown at nine clock phases. They are listed in the README.
+- The status clear check and the status sweep place each event against the
+  clear's cycle as found from a STATUS read's snapshot cycle, because the
+  ports do not show the clear's cycle (Hobby-ILP testbench, section 4). The
+  status clear check aligns pclk at one phase. The sweep runs four phases
+  at clk_core periods of 0.889 and 1.6 ns, but only in ``eco-mutants``,
+  since sign-off's bench holds twelve runs. It checks the time of an
+  interrupt for events up to two pclk cycles after the clear, and only the
+  outcome for later ones (Mutants of the release 1.1 interrupt logic,
+  section 5).
+- Of five hand-made mutants of the new interrupt logic, the status sweep
+  catches the LATE level that dips for one cycle at every clear, at the
+  clk_core period of 1.6 ns only. Four survive and are listed with their
+  evidence (Mutants of the release 1.1 interrupt logic, section 4). The two
+  loosened unseen interrupts are proved to change no output of the register
+  file. The cleared condition masked one cycle early only delays an
+  interrupt within the four pclk cycles that the specification allows. The
+  bypassed LATE register only sets an interrupt up to one pclk cycle
+  earlier in simulation. That register keeps the LATE level from reaching
+  pclk before the acknowledge when two synchronizers resolve one change a
+  cycle apart, which neither the testbench nor the proof models, so this
+  rests on reasoning alone.
+- The ECO's new paths from the status payload (pclk) into ``late_count[0]``
+  and the status snapshot missed hold by up to 66 ps in shift mode on
+  global routes, and took 11 hold buffers (BUFx2, since the platform bars
+  its delay cells). The ECO stage can be rerun from its routed database but
+  not from its placement.
 
 4.4 Views
 ---------
@@ -547,7 +742,7 @@ The layout is the closing layout of runs record 008, rebuilt byte for byte
 ----------
 
 Every target of the specification is met at every corner in both modes, with
-the figures of the README's targets table: setup +25.7 ps at SS, hold
+the figures of the table of section 4.2: setup +25.7 ps at SS, hold
 +11.5 ps at FF, a block interval of 576 cycles against 600, the result
 exactly 1,280 cycles after its token, the frozen 252.18 x 126.09 um outline,
 2.47% static drop, 0% SLVT and 87.6% RVT cells. Recovery lost no sign-off
@@ -557,6 +752,13 @@ included. The project's own checks passed on the final netlist and layout:
 scan shift through the eight chains, the four-state reset check, the
 floorplan, chain and routing-layer check, the Vt mix, the utilization, the
 recovery check and the read-back of the views.
+
+Before recovery the 1.0 layout had 79.1% RVT cells and 142.6 / 12.47 /
+7.65 uW of cell leakage at SS / TT / FF (runs record 007). The planned size
+of about 50,000 cells is corrected to about 40,600 at synthesis (runs record
+001), and nothing was added to reach it. The placed count includes scan,
+port buffers, the clock trees and 2,389 hold buffers, down from 5,222 once
+their causes were found (runs record 006).
 
 5.2 Open and estimated
 ----------------------
@@ -577,10 +779,24 @@ estimates:
   derate cell delays by 0.95 and 1.05 as the block does. They are up to
   14 ps pessimistic on the APB read path (Hobby-ILP integration notes,
   section 6).
-- Part of the hold buffers behind the input ports is more than hold needs,
-  because the flow reads port hold 8 to 17 ps worse than sign-off.
-
-The README lists the rest of the known weaknesses.
+- Part of the 500 hold buffers behind the input ports is more than hold
+  needs, because the flow reads port hold 8 to 17 ps worse than sign-off.
+  One such D pin has 98.6 ps of hold slack at FF (runs record 008).
+- ``SAD_COLUMNS`` is accepted from 6 to 12, but at 6 to 8 each search takes
+  300 cycles and the workload run measures a block interval of 602 cycles,
+  over the 600 limit, and fails (runs record 001). The chosen 9 searches
+  each reference in one pass and gives 576.
+- The pclk head of chain 0 is not ordered again after the clock tree, and
+  its hop between two clock gates' branches is the worst hold path
+  (+11.5 ps).
+- Clocking the memories ahead of the registers leaves their write inputs
+  52 ps of setup slack at SS, against 117 ps before (an estimate, from the
+  typical-only memory views).
+- Register clock skew rose from 22 ps to 32 ps when the memory clock
+  buffers moved up the tree. The tree keeps its 7 to 8 levels and its
+  padding buffers.
+- The checks' own limits are given in the sign-off checks (Hobby-ILP
+  sign-off checks, section 5).
 
 5.3 Views
 ---------

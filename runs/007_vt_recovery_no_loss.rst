@@ -19,7 +19,8 @@ The stage was developed on the routed block of the flow of commit 8933552
 (``5_fill``), whose recovery by the stage of commit eff26a6 is given in
 sections 1 to 5. Section 6 gives the same figures on the closing layout,
 built at commit 1fe94f4 with the hold fixes of runs record 006 (runs record
-008). The README's targets take the closing layout's figures.
+008). The figures of release 1.0 (Hobby-ILP release notes, section 5.1)
+are the closing layout's.
 
 1 Band
 ======

@@ -212,8 +212,8 @@ These paths rest on the typical-only memory views and are estimates.
 4 Picture
 =========
 
-The README's picture was drawn from this layout by ``make layout-image``:
-base banks at the west edge, the upsampler (green) between them and the
+The layout picture of release 1.0 (``doc/images/layout.png``) was drawn
+from this layout by ``make layout-image``: base banks at the west edge, the upsampler (green) between them and the
 window memories, the APB registers (orange) beside the kernel memory, the
 SAD array (yellow) in the east half and the result formatter (pink) in the
 north-east corner. Grey cells belong to no unit: the clock trees, port,
