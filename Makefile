@@ -492,7 +492,7 @@ hold-census: $(CENSUS_LAYOUT)
 # Layout picture
 # ============================================================================
 
-# The final layout with its units coloured, for the README
+# The final layout with its units coloured
 LAYOUT_IMAGE ?= doc/images/layout.png
 
 .PHONY: layout-image
