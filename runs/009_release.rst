@@ -33,4 +33,4 @@ All eight fault entries ran, the release-only SLVT swap among them, and the
 recorded figures of ``runs/signoff.csv`` matched. Its figures equal those of
 runs record 008: setup +25.7 ps at SS, hold +11.5 ps at FF, 47,950 placed
 cells. The views and their sums are in the release notes (Hobby-ILP release
-notes, section 4). Nothing was left unchecked that the closing run checked.
+notes, section 5.3). Nothing was left unchecked that the closing run checked.

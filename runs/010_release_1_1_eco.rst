@@ -214,5 +214,6 @@ layout. Seeds 2 and 5 covered the main group of new cells, seeds 1 to 3 the
 cells at ``late_count[0]``, and none found a violation. The testbench places
 its events against the clear's cycle as found from a STATUS read's snapshot
 cycle and aligns pclk at one phase, and five hand-made mutants of the new
-interrupt logic survive it (Hobby-ILP release notes, section 4.3). The ECO stage was not
+interrupt logic survive it. A status sweep added later catches one of them
+(Hobby-ILP release notes, section 4.3). The ECO stage was not
 rerun from its placement.

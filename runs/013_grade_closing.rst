@@ -172,7 +172,7 @@ the grade a block interval of 589 cycles and is the one recorded in
 
 The picture was drawn from this layout by ``make grade-step
 GRADE_STEP=layout-image LAYOUT_IMAGE=doc/images/layout_1250.png``, with the
-colours of the README's picture. The units sit where they sit in 1.1, since
+colours of the 1.0 picture of runs record 008. The units sit where they sit in 1.1, since
 the memories, pins and placement settings are 1.1's.
 
 .. image:: ../doc/images/layout_1250.png

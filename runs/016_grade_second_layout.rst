@@ -18,7 +18,7 @@ The runs differ only in the recovery stage and the views.
 
 The picture is build C's final layout (``make layout-image`` with
 ``LAYOUT_IMAGE=doc/images/layout_1_3.png`` in the 1.3 make), coloured by
-unit as in the README.
+unit as in runs record 008.
 
 .. table:: Closing runs of release 1.3
 

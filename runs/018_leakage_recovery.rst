@@ -11,7 +11,7 @@ cell leakage after recovery, 199.5 / 23.1 / 14.6 uW at SS / TT / FF, was
 above 1.2's 170.4 / 18.0 / 11.4 uW. These runs looked for the cause and
 judged each idea on copies of the 1.3 databases of that release build,
 before anything was built anew. Each trial ran the committed layout scripts
-through ``laypnr`` with ``BUILD_DIR`` set to a folder of its own and a
+through the layout tool with ``BUILD_DIR`` set to a folder of its own and a
 settings file that sources ``flow/grade_1250b.tcl`` and sets the trial's
 settings on top, on 3 or 4 threads. Route trials started from 1.3's tree
 stage (``3_cts.odb``), recovery trials from 1.3's routed and filled layout
@@ -27,14 +27,16 @@ trial's final DEF. The settings used here are in the flow from commits
 
 1.2 and 1.3 share synthesis, placement and 3,182 SLVT cells after the tree.
 By the recovery stage's counts, 1.3 starts recovery with 3,425 SLVT cells
-against 1.2's 2,887, and ends it with 1,759 against 985. SLVT cells are 3.7% of 1.3's cells and more than
-half of its leakage at TT (12.5 of 23.1 uW). Two things differ:
+against 1.2's 2,887, and ends it with 1,759 against 985. SLVT cells are
+3.7% of 1.3's cells and more than half of its leakage at TT (12.5 of
+23.1 uW). Two things differ:
 
 - The routing stage's setup repair sized 11,176 cells (8,992 threshold
-  swaps) on 1.3 and 2,754 on 1.2. laypnr sizes every cell together before
-  detailed routing (RSZ-9969), and aims about 1% of the period past the
-  margin on global routes, so with +6.0 ps on 1.3's global routes it took
-  the worst slack to +12.8 ps there and +26.1 ps at sign-off.
+  swaps) on 1.3 and 2,754 on 1.2. The router's setup repair sizes every
+  cell together before detailed routing (Hobby-ILP build tools, section 5),
+  and aims about 1% of the period past the margin on global routes, so
+  with +6.0 ps on 1.3's global routes it took the worst slack to +12.8 ps
+  there and +26.1 ps at sign-off.
 - 1.3's recovery kept every cell within 25 ps of the worst setup slack
   (684 SLVT candidates in the band, against 300 in 1.2's 15 ps band), to
   cover one west input path that the flow read 14.7 ps better than sign-off
