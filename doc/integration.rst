@@ -458,7 +458,8 @@ section that the two share is the same for both.
 
 Releases 1.0 and 1.1 do not guarantee that a kernel access held by a frame
 start ends after FRAME_DONE shows on ``irq``. Whether it does depends on the
-phase of the two clocks (design review, finding G6). A core at 889 ps whose
+phase of the two clocks (design review, finding G6). The testbench's clocks
+happen to meet at a safe phase at 889 ps. A core at 889 ps whose
 software relies on that order should take release 1.3.1. ``make
 period-timing`` timed the 1.3.1 layout at an 889 ps clk_core period on
 sign-off's parasitics, in both modes at SS, TT and FF, and every setup and
@@ -486,7 +487,7 @@ At 889 ps the port budgets of the interface specification hold with the
 margins above, since they are fixed times. The 1.3.1 views were written at
 800 ps, and their arcs do not depend on the period, so a parent at 889 ps
 takes them as they are. The grade's cell leakage and workload power are
-higher than 1.1's (Hobby-ILP release notes, sections 3.2 and 4.2).
+higher than 1.1's (Hobby-ILP release notes, sections 1.2 and 4.2).
 
 9.2 Clock latency
 -----------------

@@ -164,21 +164,17 @@ Nothing stands in ``signoff/pending``. The points of section 2.3 hold for
 1.3.1, except the leakage, and those of sections 3.3, 4.3 and 5.2 too. In
 addition:
 
-- Recovery lets a swap bring a register path to within 12 ps of the worst
-  setup slack. That width rests on the flow's slack against sign-off's on
-  two recovered layouts of one floorplan, which needed up to 11.5 ps (runs
-  record 018). Another layout needs it measured again, and the recovery
+- The 12 ps to which a swap may bring a register path was measured on two
+  recovered layouts of one floorplan (Hobby-ILP implementation plan,
+  section 10.9). Another layout needs it measured again, and the recovery
   check is what holds it.
 - The cell leakage at FF is 0.26 uW under 1.2's (11.14 against 11.38 uW).
 - 1.3.1 starts recovery with 3,425 SLVT cells, as 1.3 did, against 1.2's
-  2,887, because the routing stage's setup repair sizes every cell together
-  (8,992 threshold swaps). The trials that narrowed that repair lost setup.
-  The two taken to sign-off read +6.8 and +4.4 ps, under the +11.0 ps that
-  1.3.1 keeps, and the others read no better in the flow (runs record 018).
-- Only each endpoint's worst setup path from the valid inputs is marked, so
-  hold repair put one delay cell (86 ps at SS) on another ``px_valid``
-  branch, into ``buf_data[0][24]``. It is now the worst valid path
-  (+28.5 ps, above the block's worst of +26.6 ps).
+  2,887 by the recovery stage's count, because the routing stage's setup
+  repair sizes every cell together. The trials that narrowed that repair
+  lost setup (Hobby-ILP implementation plan, section 10.9).
+- The ``px_valid`` path through the delay cell of section 2.3 reads
+  +28.5 ps in 1.3.1, above the block's worst of +26.6 ps.
 - With ``scan_en`` at 1, OpenSTA passes no rising edge through a clock gate,
   so the flow's shift-mode scenes leave the registers behind the 30 clock
   gates untimed. Shift-mode hold repair and the hold census's shift column
@@ -407,9 +403,10 @@ IRQ_STATUS.FRAME_DONE is set and, if that bit is enabled, after ``irq`` shows
 it, at any phase and ratio of the clocks (Interface specification, section
 8.3). In 1.1 both acknowledges could reach pclk at one edge, so that the
 access ended a cycle before ``irq`` rose, and the testbench's ``core_reset``
-run failed on the 1.1 RTL at 800 ps. The change is the patch
-``grade/rtl.patch`` on the 1.1 sources, reviewed in design review findings
-G5 to G9. Such an access may take one more pclk cycle than in 1.1.
+run failed on the 1.1 RTL at 800 ps (Hobby-ILP implementation plan,
+section 9.11). The change is the patch ``grade/rtl.patch`` on the 1.1
+sources, applied to a copy under ``build/g1250/src`` and reviewed in design
+review findings G5 to G9. Such an access may take one more pclk cycle than in 1.1.
 
 The grade is synthesized at 800 ps and laid out by the 1.0 flow with its own
 settings (``flow/grade_1250.tcl``): SLVT cells free for repair, hold repair
@@ -476,18 +473,16 @@ hold for the grade too. In addition:
   are marked dont_touch, and those put them there (runs record 013). 1.3
   takes such buffers off after setup repair (Implementation plan, section
   10.5).
-- The grade has 3,770 hold buffers (1.1: 2,389), 1,951 of them needed in no
-  scene, which the router's padding beyond the margin put in
-  (Implementation plan, section 10.2), and 39.2 ps of register clock skew
-  (1.1: 32.4 ps).
+- The grade has 3,770 hold buffers (1.1: 2,389), more than half of them
+  needed in no scene (Implementation plan, section 10.2), and 39.2 ps of
+  register clock skew (1.1: 32.4 ps).
 - Its cell leakage is 170.4 / 17.97 / 11.38 uW at SS / TT / FF, against 1.1's
   117.2 / 9.71 / 6.24 uW.
 - The scaled drop of 2.88% rests on the abstract memory views and lies close
   to the 3% limit.
 - Releases 1.0 and 1.1 do not guarantee the new order of a held kernel
-  access, which there depends on the phase of the clocks (design review,
-  finding G6). The testbench's clocks happen to meet at a safe phase at
-  889 ps.
+  access, which there depends on the phase of the clocks (Hobby-ILP
+  integration notes, section 9.1).
 
 3.4 Views
 ---------
@@ -574,7 +569,8 @@ review, findings E1 and E2). Nothing else at the ports or in the registers
 changes.
 
 The RTL, reference model and testbench of 1.0 stay as they are, and the
-changes are the patches in ``eco/``. The ECO stage (``flow/eco.tcl``) added
+changes are the patches in ``eco/``, which make applies to a copy under
+``build/eco/src``. The ECO stage (``flow/eco.tcl``) added
 26 logic cells, one register and 11 hold buffers in free row space of the
 1.0 layout, moved and removed no cell, and rerouted 88 nets. The ports, pins,
 outline, clock tree and the placement of every 1.0 cell are unchanged, as
@@ -585,7 +581,7 @@ sign-off's ``frozen`` check proved against the 1.0 final layout.
 
 Both configurations passed every check that applies, with the release bars.
 The 1.1 block keeps the figures of 1.0: setup +25.7 ps at SS, hold
-+11.5 ps at FF in both modes, 2.47% static drop, 87.3 mW on the workload,
++11.5 ps at FF in both modes, 2.47% static drop, 87.3 mW on the 1.0 workload,
 0% SLVT and 87.7% RVT cells. The patched testbench passed its twelve runs on
 the patched RTL and on the ECO netlist, and its new check failed 12 of its
 26 rows on the 1.0 RTL. The ECO netlist was proved equal to the synthesis of
@@ -637,8 +633,7 @@ typical-only models and are estimates.
 
 The block interval is measured by the workload run of the release 1.1
 testbench, whose case ends with the worst block of the implementation plan
-(section 2.1), a first block of a block row at step 16 with 157 words and a
-source word at each source read of the search before it. That run gave 589
+(Hobby-ILP implementation plan, sections 2.1 and 9.3). That run gave 589
 cycles against the plan's bound of 590, in ``make eco-bench`` and in
 sign-off's ``bench`` check of ``hobby_ilp_eco`` (figure
 ``bench_block_interval_cycles``), in a run of CI's release 1.1 function
@@ -657,27 +652,17 @@ release 1.1 too. In addition:
   cells, so six more runs of the drc check alone (``--seed`` 1 to 6) read the
   same ECO layout. Seeds 2 and 5 covered the main group of new cells, seeds 1
   to 3 the cells at ``late_count[0]``, and none found a violation.
-- The status clear check and the status sweep place each event against the
-  clear's cycle as found from a STATUS read's snapshot cycle, because the
-  ports do not show the clear's cycle (Hobby-ILP testbench, section 4). The
-  status clear check aligns pclk at one phase. The sweep runs four phases
-  at clk_core periods of 0.889 and 1.6 ns, but only in ``eco-mutants``,
-  since sign-off's bench holds twelve runs. It checks the time of an
-  interrupt for events up to two pclk cycles after the clear, and only the
-  outcome for later ones (Mutants of the release 1.1 interrupt logic,
-  section 5).
+- The testbench places each event against the clear's cycle as found from
+  a STATUS read's snapshot, because the ports do not show the clear's cycle
+  (Hobby-ILP testbench, section 4). Its status clear check aligns pclk at
+  one phase, and the status sweep, which runs four phases at two clk_core
+  periods, runs in ``eco-mutants`` only (Mutants of the release 1.1
+  interrupt logic, section 5).
 - Of five hand-made mutants of the new interrupt logic, the status sweep
-  catches the LATE level that dips for one cycle at every clear, at the
-  clk_core period of 1.6 ns only. Four survive and are listed with their
-  evidence (Mutants of the release 1.1 interrupt logic, section 4). The two
-  loosened unseen interrupts are proved to change no output of the register
-  file. The cleared condition masked one cycle early only delays an
-  interrupt within the four pclk cycles that the specification allows. The
-  bypassed LATE register only sets an interrupt up to one pclk cycle
-  earlier in simulation. That register keeps the LATE level from reaching
-  pclk before the acknowledge when two synchronizers resolve one change a
-  cycle apart, which neither the testbench nor the proof models, so this
-  rests on reasoning alone.
+  catches one, and four survive. Each of the four changes only when, within
+  the crossing's timing, an interrupt is set, and the bypassed LATE register
+  rests on reasoning alone (Mutants of the release 1.1 interrupt logic,
+  section 4).
 - The ECO's new paths from the status payload (pclk) into ``late_count[0]``
   and the status snapshot missed hold by up to 66 ps in shift mode on
   global routes, and took 11 hold buffers (BUFx2, since the platform bars
@@ -773,8 +758,6 @@ estimates:
   modelled.
 - Six mutants of the RTL cannot be shown at the ports (Hobby-ILP testbench,
   section 5).
-- The scan shift simulation has zero delay. Shift timing rests on sign-off's
-  ``shift`` mode.
 - The Liberty views give nominal clock-to-output delays, so the parent must
   derate cell delays by 0.95 and 1.05 as the block does. They are up to
   14 ps pessimistic on the APB read path (Hobby-ILP integration notes,
@@ -782,16 +765,15 @@ estimates:
 - Part of the 500 hold buffers behind the input ports is more than hold
   needs, because the flow reads port hold 8 to 17 ps worse than sign-off.
   One such D pin has 98.6 ps of hold slack at FF (runs record 008).
-- ``SAD_COLUMNS`` is accepted from 6 to 12, but at 6 to 8 each search takes
-  300 cycles and the workload run measures a block interval of 602 cycles,
-  over the 600 limit, and fails (runs record 001). The chosen 9 searches
-  each reference in one pass and gives 576.
+- ``SAD_COLUMNS`` is accepted from 6 to 12, but the workload run fails the
+  600-cycle interval at 6 to 8 (Hobby-ILP implementation plan, section
+  2.1).
 - The pclk head of chain 0 is not ordered again after the clock tree, and
   its hop between two clock gates' branches is the worst hold path
   (+11.5 ps).
-- Clocking the memories ahead of the registers leaves their write inputs
-  52 ps of setup slack at SS, against 117 ps before (an estimate, from the
-  typical-only memory views).
+- Clocking the memories ahead of the registers lowers their write inputs'
+  setup slack at SS (an estimate, from the typical-only memory views;
+  Hobby-ILP implementation plan, section 7.2).
 - Register clock skew rose from 22 ps to 32 ps when the memory clock
   buffers moved up the tree. The tree keeps its 7 to 8 levels and its
   padding buffers.
@@ -809,7 +791,7 @@ not committed. Their SHA-256 sums, from that run, are given in the table.
    ==========================  ======================  ================================================================
    File (under ``build/``)     Contents                SHA-256
    ==========================  ======================  ================================================================
-   ``pnr/6_final.gds``         Layout (section 4.4)    75799d9c97932a798178ebe669c69b1565c77216652ebfdb5e6579df54e7e4ec
+   ``pnr/6_final.gds``         Layout (section 5.4)    75799d9c97932a798178ebe669c69b1565c77216652ebfdb5e6579df54e7e4ec
    ``views/hobby_ilp.lef``     Abstract                e6e4adad289371c1c40aa26dd9f8bddd66dc9221b10f1301e1c0ee67a53c737b
    ``views/hobby_ilp.v``       Final netlist           f4e7cba6de390af5fbed19986b9de65c6b40ccbfd79f1da976e2234b0a58b43d
    ``views/hobby_ilp.spef``    Parasitics              e02e09b964f8907cbe4171013a49053ebade6305e0a6ef725a86e2db269edec7
