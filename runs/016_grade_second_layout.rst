@@ -22,13 +22,13 @@ unit as in runs record 008.
 
 .. table:: Closing runs of release 1.3
 
-   =====  =========  ======================================  ==========  ==========  ======================================
-   Build  Commit     Recovery                                Setup (ps)  Hold (ps)   Own checks that failed
-   =====  =========  ======================================  ==========  ==========  ======================================
-   A      ``40d3971``  15 ps band, both sides               +20.7       +9.5        ``recovery-check``, ``check-views``
-   B      ``4e244c7``  25 ps band, both sides               +26.1       +9.5        ``check-views``
-   C      ``58a95a3``  25 ps band, setup side               +26.1       +9.5        none
-   =====  =========  ======================================  ==========  ==========  ======================================
+   =====  ===========  ======================  ==========  =========  ======================================
+   Build  Commit       Recovery                Setup (ps)  Hold (ps)  Own checks that failed
+   =====  ===========  ======================  ==========  =========  ======================================
+   A      ``40d3971``  15 ps band, both sides  +20.7       +9.5       ``recovery-check``, ``check-views``
+   B      ``4e244c7``  25 ps band, both sides  +26.1       +9.5       ``check-views``
+   C      ``58a95a3``  25 ps band, setup side  +26.1       +9.5       none
+   =====  ===========  ======================  ==========  =========  ======================================
 
 1 Recovery
 ==========
