@@ -9,9 +9,10 @@ Flow runs
 Each row is one run that decided something, with its record beside this
 file. Setup slacks are at the slow corner and hold slacks at the fast corner,
 in ps, from the stage reached: the flow's own timing up to run 002 and in
-runs 004 and 012, sign-off's after extraction otherwise. Runs 011 to 019
+runs 004 and 012, sign-off's after extraction otherwise. Runs 011 to 020
 are of the 1.25 GHz grade at 800 ps, the others at 889 ps; run 015's figures
-are the flow's on global routes. Overflow is global
+are the flow's on global routes, and run 020, which signed off all four
+releases, gives 1.3.1's. Overflow is global
 routing's, and the DRC count is the router's. Area counts the cells and the memories.
 
 .. table:: Runs
@@ -39,4 +40,5 @@ routing's, and the DRC count is the router's. Area counts the cells and the memo
    017   Release        ce4e74b  +26.1  0       +9.5   0         0    17,142      Release 1.3, SIGNOFF PASS
    018   Slack check    0d6149c  +26.6  0       +9.5   n/a       n/a  17,142      1.3.1: bands by path class
    019   Release        47a801a  +26.6  0       +9.5   0         0    17,142      Release 1.3.1, SIGNOFF PASS
+   020   Sign-off       eb56aa5  +26.6  0       +9.5   0         0    17,142      Head, SIGNOFF PASS
    ====  =============  =======  =====  ======  =====  ========  ===  ==========  =========================
