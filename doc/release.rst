@@ -175,6 +175,8 @@ addition:
   lost setup (Hobby-ILP implementation plan, section 10.9).
 - The ``px_valid`` path through the delay cell of section 2.3 reads
   +28.5 ps in 1.3.1, above the block's worst of +26.6 ps.
+- The hand-off SPEF carries the time of the sign-off run that extracted it,
+  so a rebuild differs from the released SPEF in that line (section 1.4).
 - With ``scan_en`` at 1, OpenSTA passes no rising edge through a clock gate,
   so the flow's shift-mode scenes leave the registers behind the 30 clock
   gates untimed. Shift-mode hold repair and the hold census's shift column
@@ -210,6 +212,13 @@ The views of 1.0, 1.1 and 1.2 from the same run have the sums of sections
 3.4, 4.4 and 5.3, except their GDS files, which carry the date of the
 release commit. Release 1.3 is rebuilt at its own commit, ``ce4e74b``, with
 the sums of section 2.4.
+
+``make signoff`` at commit ``eb56aa5`` rebuilt the final DEF, the netlist,
+the abstract, the constraints and the Liberty views of 1.3.1 to these sums
+(runs record 020). Its GDS carried the date of that commit, and its SPEF
+differed only in the ``*DATE`` line, which sign-off's extraction sets to the
+time of the run, so the SPEF sum above cannot be rebuilt, though the
+parasitics can.
 
 2 Release 1.3
 =============
@@ -357,7 +366,8 @@ the same bytes.
 The views of 1.0, 1.1 and 1.2 from the same run have the sums of sections
 3.4, 4.4 and 5.3, except their GDS files, which carry the date of the
 release commit. 1.3's abstract has the size and pins of 1.2's
-(``lef-pins``).
+(``lef-pins``). Its SPEF carries the time of the sign-off run that extracted
+it, as 1.3.1's does (section 1.4), so its sum cannot be rebuilt.
 
 3 Release 1.2
 =============
