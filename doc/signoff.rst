@@ -94,19 +94,18 @@ and ``release-sums`` for all releases. The other configurations differ as
 follows.
 
 For release 1.1, ``make eco-signoff`` runs the whole ``signoff`` with the
-``hobby_ilp_eco`` configuration and the same checks on the ECO's layout and
-netlist, except the two recovery checks, which stay with the 1.0 build, and
-``release-sums`` and the two checks of 1.3.1. It
-also runs ``eco-paths``, which reports the worst setup at SS and hold at FF
-through the ECO's cells in both modes on sign-off's parasitics, and fails if
-the layout has no ECO cell or a path is missing.
+``hobby_ilp_eco`` configuration and the checks of section 2 on the ECO's
+layout and netlist. It leaves out the two recovery checks, which stay with
+the 1.0 build, ``release-sums`` and the two checks of 1.3.1. It also runs
+``eco-paths``, which reports the worst setup at SS and hold at FF through
+the ECO's cells in both modes on sign-off's parasitics, and fails if the
+layout has no ECO cell or a path is missing.
 
 For release 1.2, ``make grade-signoff`` runs the whole ``signoff`` with the
 ``hobby_ilp_1250`` configuration and the checks of section 2 on the grade's
-layout and netlist, the recovery checks included and ``release-sums`` and
-the two checks of 1.3.1 left out, and ``lef-pins``, which
-fails unless the grade's abstract has the size and pins of the 1.1
-abstract.
+layout and netlist, the recovery checks included, but not ``release-sums``
+or the two checks of 1.3.1. It also runs ``lef-pins``, which fails unless
+the grade's abstract has the size and pins of the 1.1 abstract.
 
 For release 1.3.1, ``make grade-b-signoff`` runs the whole ``signoff`` with
 the ``hobby_ilp_1250b`` configuration, then ``signoff-views``, which takes
@@ -126,11 +125,12 @@ no row (Hobby-ILP release notes, section 6).
 Each own check has been seen to fail on a damaged copy of its input or, for
 ``period-timing``, at a period that the layout cannot meet. All but the
 recovery check, ``release-sums``, ``clock-match``, ``period-timing`` and
-``eco-paths`` have their faults kept in the sign-off configurations, which plant them again in a copy of the project at
-every sign-off run. Their scripts are in ``tests/cases/faults/``, and each
-command runs the check through make with the damaged file taken as it
-stands (``make -o``), so that nothing before it is rebuilt in the copy. The
-faults are listed in the table below.
+``eco-paths`` have their faults kept in the sign-off configurations, which
+plant them again in a copy of the project at every sign-off run. Their
+scripts are in ``tests/cases/faults/``, and each command runs the check
+through make with the damaged file taken as it stands (``make -o``), so that
+nothing before it is rebuilt in the copy. The faults are listed in the table
+below.
 
 .. table:: Faults of the own checks
 
