@@ -151,10 +151,11 @@ a half-1 temporal word are ignored.
 4.2 Block data
 --------------
 
-The words of a block are accepted only after its token, and up to and
-including the word with ``px_last``. The three kinds may be interleaved in any
-order, and rows in any order. The two halves of a temporal row are consecutive
-among temporal words, half 0 first; words of other kinds may come between them.
+The words of a block are accepted only after its token, and up to and including
+the word with ``px_last``. The three kinds may be interleaved in any order, and
+rows in any order. A word sent again in the same block replaces the earlier
+one. The two halves of a temporal row are consecutive among temporal words,
+half 0 first; words of other kinds may come between them.
 
 The pixel port has a two-entry input buffer, and ``px_ready`` is registered
 from its occupancy. At most one word, the one offered in the cycle after the
@@ -215,22 +216,24 @@ holds its last value.
 7.1 Clocks
 ----------
 
-clk_core runs at 1.125 GHz (889 ps) and pclk at 200 MHz; they are
-asynchronous. Both must run while either reset is asserted. Every transfer
-between the domains is a four-phase handshake of request and acknowledge
-levels, each crossing through a two-stage synchronizer, with the data held
-stable while the request is high.
+clk_core runs at 1.125 GHz (889 ps) and pclk at 200 MHz; they are asynchronous.
+Both must run while either reset is asserted. pclk may stop while no APB
+transfer is open and START reads 0. An event during the stop sets its
+IRQ_STATUS bit when pclk runs again. Every transfer between the domains is a
+four-phase handshake of request and acknowledge levels, each crossing through a
+two-stage synchronizer, with the data held stable while the request is high.
 
 7.2 Reset synchronization
 -------------------------
 
-Both resets are asserted and released through a two-stage synchronizer in
-their own domain, so their effect starts and ends at a clock edge. Every
-flip-flop of the domain is reset synchronously from the synchronized reset,
-which is also forced into every clock-gate enable of that domain. The
-synchronized core reset forces ``px_ready`` and ``tok_ready`` low, so no
-transfer completes at or after the edge at which the reset takes hold. The
-core's reset state also reaches the pclk domain through a synchronizer.
+Both resets are asserted and released through a two-stage synchronizer in their
+own domain, so their effect starts and ends at a clock edge. Every flip-flop of
+the domain is reset synchronously from the synchronized reset, which is also
+forced into every clock-gate enable of that domain. The synchronized core reset
+forces ``px_ready`` and ``tok_ready`` low. A reset takes hold at the third
+rising edge of its clock after its pin falls. No token or pixel word is taken
+at or after that edge, and ``res_valid`` is low after it. The core's reset
+state also reaches the pclk domain through a synchronizer.
 
 .. table:: Minimum reset lengths
 
@@ -248,14 +251,16 @@ first cycle after release, and is then taken when the block's ready allows.
 7.3 Core reset alone
 --------------------
 
-``rst_core_n`` clears every block in flight without a result, empties the
-input buffer, holds ``px_ready``, ``tok_ready`` and ``res_valid`` low, clears the
+``rst_core_n`` clears every block in flight without a result, empties the input
+buffer, holds ``px_ready``, ``tok_ready`` and ``res_valid`` low, clears the
 phase table and the frame settings (no frame is active until a new frame
 start), and clears the core's status flags and ``LATE_COUNT``. The region,
 window and kernel memories keep their contents. While the pclk domain sees the
-core in reset, a pending frame start is withdrawn (also when its acknowledge
-is seen in the same pclk cycle, so FRAME_DONE is not set), and kernel accesses, status
-reads and status clears complete at once with ``apb_pslverr`` set.
+core in reset, a pending frame start is withdrawn (also when its acknowledge is
+seen in the same pclk cycle, so FRAME_DONE is not set), and kernel accesses,
+status reads and status clears complete at once with ``apb_pslverr`` set. A
+START write then also completes at once with ``apb_pslverr`` and requests no
+frame start. KERNEL is still written.
 
 The fetch unit shares ``rst_core_n``. It discards the interrupted block and
 restarts with a new token and that block's first word, because words carry no
@@ -273,6 +278,10 @@ settings leaves the core with its previous settings and frame state. A kernel
 write that is withdrawn may or may not have been performed, and no other kernel
 entry changes. The request payload registers are not reset, so a withdrawn
 request never presents reset values to the core.
+
+An event whose flag is set while ``presetn`` is asserted, or before the third
+rising pclk edge after it rises, sets no IRQ_STATUS bit. STATUS still shows
+the flag.
 
 8 Registers
 ===========
@@ -296,7 +305,7 @@ the core answers. An unmapped address reads 0 and gives ``apb_pslverr``.
    0x010   KADDR       RW      0x00000000  [6:0] kernel memory word address
    0x014   KDATA0      RW      0x00000000  Taps 0 to 3, tap *k* in bits 8k+7:8k
    0x018   KDATA1      RW      0x00000000  Taps 4 to 7, tap *k* in bits 8(k-4)+7:8(k-4)
-   0x01C   KCMD        WO      n/a         1: write KDATA to KADDR. 2: read KADDR into KDATA
+   0x01C   KCMD        WO      n/a         [1:0] COMMAND (1: write KDATA to KADDR, 2: read KADDR into KDATA)
    0x020   STATUS      RO      n/a         Core status snapshot (section 8.3)
    0x024   STATUS_CLR  WO      n/a         [2] ERR_TOKEN, [3] ERR_WORD, [4] LATE, [16] LATE_COUNT
    0x028   IRQ_ENABLE  RW      0x00000000  [0] FRAME_DONE, [1] ERROR, [2] LATE
@@ -313,14 +322,16 @@ that is not word aligned is unmapped.
 Writing 1 to CTRL.START requests a frame start with the KERNEL value of the
 same write and the current BASE_SIZE and SCALE, which are copied into the
 request's payload at that write. The write takes one wait state. START reads 1
-until the frame start has completed, and a START of 1 written while it reads
-1 is ignored, although KERNEL is still written. The core then closes token admission at once, lets the
-blocks in flight leave at their slots, latches the settings, copies the 16
-phases of the selected kernel from the kernel memory into the phase table and
-reopens admission. IRQ_STATUS.FRAME_DONE is then set and START clears.
-STATUS.FRAME_ACTIVE is low from the moment the settings are latched until the
-copy has ended. A frame start whose request is withdrawn by ``presetn`` after
-the settings were latched still completes in the core, without FRAME_DONE.
+until the frame start has completed, and a START of 1 written while it reads 1
+is ignored and takes no wait state, although KERNEL is still written. The core
+then closes token admission at once, lets the blocks in flight leave at their
+slots, and lets a late block take its remaining words and end its inter-layer
+search. It then latches the settings, copies the 16 phases of the selected
+kernel from the kernel memory into the phase table and reopens admission.
+IRQ_STATUS.FRAME_DONE is then set and START clears. STATUS.FRAME_ACTIVE is low
+from the moment the settings are latched until the copy has ended. A frame
+start whose request is withdrawn by ``presetn`` after the settings were latched
+still completes in the core, without FRAME_DONE.
 
 KERNEL selects kernel memory words ``{KERNEL, phase}``. KERNEL 3 addresses words
 48 to 63, which software may load with a kernel of its own.
@@ -333,24 +344,25 @@ in the base frame (section 9.2).
 8.3 Kernel memory and status
 ----------------------------
 
-A KCMD write of 1 or 2 holds ``apb_pready`` low until the core has performed
-the access (four wait states with an idle core); a read then leaves the word
-in KDATA0 and KDATA1. KCMD values 0 and 3 complete at once and do nothing. Kernel accesses wait from a
-frame-start request until the phase-table copy has ended, so a kernel write
-issued during a frame start never changes the frame that is starting. A kernel
-write that completed before a frame start was requested is seen by its copy.
-A kernel access held by a frame start that completes with FRAME_DONE ends
-only after IRQ_STATUS.FRAME_DONE is set and, if that bit is enabled, after
-``irq`` shows it, at any phase and ratio of the two clocks. Releases 1.0 and
-1.1 do not guarantee this order, which depends there on the phase of the
-clocks, and the 1.25 GHz grade gives it by design. A frame start withdrawn
-by a reset sets no FRAME_DONE, and an access that a core reset ends still
-completes with ``apb_pslverr`` as the core reset is seen.
+A KCMD write of COMMAND 1 or 2 holds ``apb_pready`` low until the core has
+performed the access (four wait states for a write and four or five for a read
+at the rated clocks, unless a frame start holds the access); a read then leaves
+the word in KDATA0 and KDATA1. COMMAND values 0 and 3 complete at once and do
+nothing. Kernel accesses wait from a frame-start request until the phase-table
+copy has ended, so a kernel write issued during a frame start never changes the
+frame that is starting. A kernel write that completed before a frame start was
+requested is seen by its copy. A kernel access held by a frame start that
+completes with FRAME_DONE ends only after IRQ_STATUS.FRAME_DONE is set and, if
+that bit is enabled, after ``irq`` shows it, at any phase and ratio of the two
+clocks. Releases 1.0 and 1.1 do not guarantee this order, which depends there
+on the phase of the clocks, and the 1.25 GHz grade gives it by design. A frame
+start withdrawn by a reset sets no FRAME_DONE, and an access that a core reset
+ends still completes with ``apb_pslverr`` as the core reset is seen.
 
 A STATUS read holds ``apb_pready`` low while the core takes a snapshot of its
-status in one clk_core cycle, which takes four wait states with an idle core.
-A flag or counter update in that same cycle is not in the snapshot and shows
-at the next read.
+status in one clk_core cycle, which takes four wait states at the rated clocks.
+A flag or counter update in that same cycle is not in the snapshot and shows at
+the next read.
 
 .. table:: STATUS fields
 
@@ -358,7 +370,7 @@ at the next read.
    Bits   Name          Meaning
    =====  ============  ==========================================================
    0      FRAME_ACTIVE  A frame is active in the core
-   1      BUSY          A block is in flight (token accepted, result not yet sent)
+   1      BUSY          A block is in flight: its token was accepted, and its slot has not yet come or, for a late block, its inter-layer search has not yet ended
    2      ERR_TOKEN     Sticky: a token broke a rule of section 3
    3      ERR_WORD      Sticky: a pixel word was dropped (section 4.2)
    4      LATE          Sticky: a result was late (section 6)
@@ -483,7 +495,7 @@ address or resource. Each case is also stated in its own section.
    Kernel access and phase-table copy              The access waits until the copy has ended, so it never changes the frame that is starting
    Kernel access and FRAME_DONE                    An access held by a frame start ends after its FRAME_DONE is set and shown on ``irq``
    Kernel write and a later frame start            A write that completed before the frame start was requested is seen by the copy
-   Frame start and a block in flight               Admission closes at once, and the blocks in flight leave at their slots first
+   Frame start and a block in flight               Admission closes at once. The core first lets the blocks in flight leave at their slots, and lets a late block take its remaining words and end its inter-layer search
    Token offer and core reset                      No token is taken at or after the edge at which the synchronized reset takes hold
    Frame-start acknowledge and core reset          The frame start counts as withdrawn, and FRAME_DONE is not set
    Result slot and a late block                    The slot is used for the late word, and the block's result is discarded when it completes
