@@ -247,6 +247,8 @@ state also reaches the pclk domain through a synchronizer.
 The first cycle after a reset is released at its pin is not yet out of reset
 inside: the block leaves reset two edges later. An access may be offered in the
 first cycle after release, and is then taken when the block's ready allows.
+After presetn rises, an access whose setup phase is sampled before the fourth
+rising pclk edge may take more wait states than section 8 gives.
 
 7.3 Core reset alone
 --------------------
